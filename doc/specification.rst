@@ -1,0 +1,351 @@
+Issue unit specification
+========================
+
+The issue unit is the execution core of a VLIW packet-header microengine for a
+400G SmartNIC. It runs one compiler-slotted program per packet header, one
+128-bit bundle per cycle at 875 MHz, over a header window held in flops. Two
+header contexts alternate, so one loads from the parser while the other
+executes. Results leave as the edited header to the editor and 16 metadata
+registers to the match-action stage. A request/acknowledge register port on its
+own 100 MHz clock loads the stores. The NIC carries 24 engines, twelve per
+direction. A 16-bundle program gives one header per 16 cycles, 54.7 Mpps per
+engine and 656 Mpps per direction, against the 595 Mpps of minimum-size
+400GbE frames.
+
+The block is one flat level, ``issue_unit``, on ASAP7, with 13 SRAM macros and
+about 50,000 standard cells. It is not split into partitions, because the byte
+crossbar and the stall loop cross every unit. What is seen at the ports and
+registers is specified in the interface document (Issue unit interface).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - fetch
+     - ``fetch``, ``issue_register``
+     - Start address per context, next-address select, instruction store
+       (8 x ``fakeram7_128x64``, four banks of two halves), entry table
+       (1 x ``fakeram7_64x21``), redirect register, issue register and
+       range pre-decode
+   * - header buffer
+     - ``header_buffer``
+     - Two contexts of ``WINDOW_BYTES`` bytes in flops, input staging, loader,
+       header output register and staging register
+   * - byte crossbar
+     - ``read_crossbar``, ``write_crossbar``
+     - Three read ports of up to 4 bytes at any offset, two write ports of up
+       to 4 bytes under byte enables
+   * - slot ALUs
+     - ``compare_slot`` (3), ``modify_slot`` (2), ``mask_table``
+     - Masked compare, add, subtract, replace and XOR, mask/immediate table
+       (4 x ``fakeram7_128x64``, two banks of two halves)
+   * - byte interlock
+     - ``byte_interlock``
+     - Pending-write byte masks, read-range check, stall
+   * - metadata
+     - ``metadata``
+     - 16 x 32-bit registers per context, output register and staging register
+   * - register port
+     - ``config_port``
+     - ``cfg_clk`` side, handshake, crossing, store and register access
+
+The wrappers ``sram_128x64``, ``sram_64x21``, ``clock_gate`` (an ICG with a
+test enable), ``sync_cell`` (a two-register synchronizer) and ``reset_sync``
+keep kit cells out of the other modules.
+
+Sizing
+------
+
+``WINDOW_BYTES`` is the number of header bytes kept per context. The plan is
+128, and 96 to 128 is accepted. It is set once, after the first full
+synthesis, to the value that brings the cell count nearest 50,000, and is then
+frozen. The trial synthesis record in runs/ gives the counts.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - FA
+     - Next-address select drives the row address of all eight instruction
+       macros, and a bank select register is loaded.
+   * - FR
+     - The macros return 2 x 64 bits about 220 ps after the edge. A 4:1 bank
+       select for each half feeds the issue register. The read and write byte
+       ranges are pre-decoded into two masks of ``WINDOW_BYTES`` bits, loaded
+       beside the bundle.
+   * - IS
+     - The interlock ANDs the read mask with the pending mask of the bundle's
+       context. Without a stall, the read crossbar extracts three values into
+       the EX registers and the mask-table row is addressed.
+   * - EX
+     - The mask-table row arrives. Compare slots set the flags and modify
+       slots compute their results, all registered.
+   * - WB
+     - Modify results are written into the context under byte enables, and
+       metadata writes land.
+
+Fetch rules
+^^^^^^^^^^^
+
+These rules fix the cycle of every fetch and issue, and the reference model
+follows them exactly. In each cycle t:
+
+* ``issue(t)`` is true when the issue register holds a bundle, the interlock
+  does not stall it and no mask-table port access holds it.
+* ``accept(t)`` is true when the issue register is empty or issues.
+* ``consumed(t)`` is true when the FR stage holds a bundle and ``accept(t)``.
+  The issue register then loads that bundle. When ``accept(t)`` is true and FR
+  holds nothing, the issue register becomes empty.
+* The fetch keeps ``want``, the address of the next bundle that the issue
+  register needs. When a bundle is in FR, it is the bundle at ``want``.
+* When fetch is running, FA sends ``next(want)`` if ``consumed(t)``, and
+  ``want`` otherwise. ``want`` becomes the address sent.
+* ``next(p)`` is p + 1 (modulo 512), unless a redirect is armed and p is the
+  address of its third delay slot. Then it is the redirect's target, and the
+  redirect is disarmed.
+* An instruction-store port access in cycle t takes the macros instead. FR
+  holds nothing in cycle t+1, and ``want`` is kept or advanced as above, so
+  the dropped address is sent in cycle t+1.
+* When fetch is idle, it starts in the first cycle in which the context whose
+  turn it is is ready: FA sends that context's start address.
+
+Branches and END
+^^^^^^^^^^^^^^^^
+
+A branch that issues in cycle t arms the redirect register with its target and
+the address of its third delay slot. Its flag is registered at the end of t+1.
+The earliest cycle in which its third delay slot can be consumed is t+2, so the
+flag is always known in time. A branch that is not taken lets ``next`` give
+p + 1. A taken branch in a run with no stall issues its target in cycle t+4,
+which is the latency of the original two-deep banking.
+
+END is the same redirect, always taken, with the start address of the other
+context as target. It also switches the fetch to that context. If that context
+is not ready when its target is due, fetch goes idle and starts as above. If
+the context holds a window whose type has no valid entry, it is handed to the
+output at once and fetch waits for the context after it.
+
+A branch or END is ignored, and sets status bit 1, when it issues while fewer
+than three bundles have issued since the last branch or END that was not
+ignored.
+
+The pending mask of a context is the OR of the write masks of that context's
+bundles in EX and WB, so two writes in flight to one byte are both covered and
+the mask is exactly zero once the last write has landed. A context is handed to
+the output at the end of the WB cycle of END's third delay slot.
+
+Example: a 16-bundle program with END in its 13th bundle and no stall issues
+bundles in cycles 0 to 15. END issues in cycle 12, its delay slots in 13 to 15,
+and the next context's first bundle in cycle 16, so one header leaves every 16
+cycles.
+
+Bundle format
+-------------
+
+Bundle fields are given with their bit positions in the interface document
+(section Bundles). They use 118 bits: three read slots of 10 bits, two modify
+slots of 15 bits, five 4-bit word selects, two metadata writes of 8 bits, 14
+bits of control and the 8-bit mask-table row. The other 10 bits are reserved
+and must be zero.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Organisation
+     - Macros
+     - Read in
+     - Addressing
+   * - instruction store
+     - 512 x 128, four banks of 128 rows, two halves of 64 bits
+     - 8 x ``fakeram7_128x64``
+     - FA/FR
+     - bank = address bits 8:7, row = bits 6:0, low half = bundle bits 63:0
+   * - mask/immediate table
+     - 256 x 128, two banks, two halves
+     - 4 x ``fakeram7_128x64``
+     - IS/EX
+     - bank = row bit 7, row bits 6:0
+   * - entry table
+     - 64 x 21: start address 9, valid 1, type tag 11
+     - 1 x ``fakeram7_64x21``
+     - cycle after the first input beat
+     - packet type
+
+The macro list is derived by a script from the installed platform with every
+256x128 view removed, and the build fails if such a view is named or
+instantiated. The kit ships no model for ``fakeram7_128x64``, so the project
+writes one. A macro with ``ce_in`` low returns unknown data, so the design
+never relies on held read data. The register-port address map is in the
+interface document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core_clk
+     - ``core_clk``
+     - 1142.8 ps (875 MHz)
+     - 10 ns
+   * - cfg_clk
+     - ``cfg_clk``
+     - 10 ns, asynchronous to core_clk
+     - 10 ns
+
+The 875 MHz core clock comes from the 512-bit packet bus: 400 Gb/s with 12%
+headroom needs 448 Gb/s, or 875 M beats of 512 bits per second.
+
+The modes are ``func`` and ``shift``. Capture uses the functional paths and is
+timed in ``func``. Both resets pass through ``reset_sync`` and are then applied
+synchronously, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the synchronizer is bypassed so that the reset pin controls the
+reset directly during test. Their minimum lengths and what each clears are in
+the interface document (section Resets).
+
+The register-port request and acknowledge cross as levels of a four-phase
+handshake through ``sync_cell``, with address and data held stable while the
+request is up. The core side captures them in the cycle after the
+synchronized request rises. A synchronized core-reset flag reaches the
+``cfg_clk`` side, which holds its request low while the core is in reset. The
+synchronized reset is ORed into every clock-gate enable, because a synchronous
+reset needs a clock edge.
+
+The crossing assumes that ``cfg_clk`` is at least four times slower than
+``core_clk``, so that the core has captured address and data before the
+``cfg_clk`` side can change them.
+
+Full scan: every flop is on a chain except the first stage of each
+synchronizer. Eight chains on core_clk and one on cfg_clk, stitched by
+location, never mixing clocks. Clock gates are ICGs behind ``clock_gate`` with
+the test enable tied to ``scan_en``. Scan ports are declared in the RTL with
+outputs tied low until insertion.
+
+Floorplan
+---------
+
+The outline is a 3:2 bounding box with its northeast corner, a third of the
+width and half the height, notched out for the parser's TCAM block. The notch
+has no rows, a hard placement blockage and a routing blockage on M1 to M9, and
+no power strap.
+
+The area is set by a starting utilization of 46% (standard cells, taps and
+macros over the L's area), because the crossbar is bound by wiring. The plan's
+estimate was 5,900 um2 of cells (5,340 flops as SDFHx1 and about 44,000 gates
+at 0.09 um2) and 4,400 um2 of macros, which gives an L of about 22,500 um2: a
+bounding box near 201 x 134 um with a 67 x 67 um notch. The L is three
+quarters of the box (5/6 of the width times 1/2 of the height plus the full
+width times 1/2), so for an L area A the box is ``sqrt(A / 0.75 * 1.5)`` wide.
+The outline is recomputed from the first full synthesis and fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west arm, north half
+     - instruction store: two rows of four macros flush with the north edge,
+       as face-to-face pairs (left MY, right R0) around two pin channels of
+       about 15 um. The west channel holds all four banks' low halves and the
+       east channel the high halves, so each 4:1 select sits at its channel's
+       south mouth.
+   * - below the instruction store
+     - issue register, pre-decode, next-address select, byte interlock
+   * - west edge, middle
+     - input staging register, loader, entry table with pins facing east
+   * - southwest corner
+     - header buffer, both contexts interleaved byte by byte, with the
+       crossbars among them
+   * - east arm
+     - mask/immediate table flush under the notch (one face-to-face pair of
+       two rows), slot ALUs and flag registers at its channel mouth, header
+       output register along the east edge
+   * - south edge
+     - metadata registers and output register, core clock entry
+   * - north edge, west
+     - register port logic and its synchronizers
+
+Macros keep R0 or MY so that their M4 pins stay on a vertical edge. Pins:
+header input on M4 along the west edge, header output on M4 and M6
+alternating on the east edge below the notch, metadata on M5 and M7 along the
+south edge, register port on the north edge west of the notch, clocks and
+resets with their interfaces, scan on the south edge.
+
+The grid uses M1 and M2 rails, M5 and M6 straps over the logic and the macros,
+sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry the
+block's power pins. Signals stay on M1 to M7.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS (ps)
+     - Total (ps)
+   * - macro read, 4:1 select, issue register with pre-decode
+     - 240 + 150 + 100 + 35
+     - 525
+   * - interlock reduction, stall fan-out to issue register and macro address
+     - 60 + 175 + 150 + 55 + 35
+     - 475
+   * - read crossbar from issue register to EX register
+     - 60 + 230 + 210 + 60 + 65
+     - 625
+   * - mask table and ALU to flag register
+     - 240 + 200 + 60 + 65
+     - 565
+   * - flag register to redirect at the macro address
+     - 60 + 110 + 80 + 55 + 35
+     - 340
+   * - header output register to pin
+     - 60 + 40 + 515 + 35
+     - 650
+   * - metadata output register to pin
+     - 60 + 40 + 570 + 35
+     - 705
+
+The period is 1142.8 ps. Setup uncertainty is 35 ps and hold uncertainty
+8 ps. Estimates include 5% OCV on cells and nets and 10% on the macros, whose
+only view is typical, so macro figures are estimates. The macros are clocked
+slightly early from the register tree, which eases hold at their inputs and
+costs only the slack above. SLVT is kept to at most 25% of cells. Static IR
+drop is at most 3% per rail with 2.0 mW per 128x64 macro and 0.8 mW for the
+64x21.
+
+Port budgets, measured from the mean clock arrival at the port registers: header
+input 460 ps, header output 515 ps, metadata output 570 ps (the match-action
+stage sits farther away), register port 4 ns on cfg_clk, and 4 ns for the test
+ports in shift. Each interface's budget holds in both directions, because the
+ready signal travels the same distance as the data. Ports are driven by
+``BUFx2_ASAP7_75t_L`` and outputs carry 5 fF.
+
+Verification
+------------
+
+A cycle-level reference model (model/) follows this document and the
+interface document. It predicts every output beat, the cycle in which it
+appears, and each packet's issue and stall cycles. The self-checking
+testbench (tb/) compares the block against it. The sustained workload streams
+headers through a stall-free 16-bundle program with both consumers always
+ready and prints ``FIGURE mpps``, which is 875 x (N - 1) / C for N headers
+whose first output beats span C cycles.
