@@ -1,0 +1,19 @@
+# Issue unit build
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+SIGNOFF_CONFIG := signoff/issue_unit.toml
+BUILD := build
+
+.PHONY: all test bench signoff-bench signoff-early ci
+
+all: bench
+
+# Sign-off checks on the sources
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Everything CI runs
+test: signoff-bench
+
+-include flow/flow.mk

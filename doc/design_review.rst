@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed on the requirements and the plan alone, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second round on the plan and the requirements
+added R13 to R17. Each finding below was fixed in the plan or the
+specification before the RTL was written, and none eased a requirement. The
+last column names the testbench run or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A redirect tied to cycle t+2 loses a delay slot when the first delay
+       slot stalls or a port access holds the fetch: FA re-reads the second
+       slot's row, and at t+2 the target replaces the third slot's. END then
+       drops the program's 16th bundle. Two branches in a row both claim FA.
+     - serious
+     - The target waits in a redirect register and replaces the fetch of the
+       branch address + 4 when it is due. A branch or END inside another's
+       delay slots is ignored and sets a sticky status bit.
+     - bench run ``test=branch``
+   * - R2
+     - With pending bits set at issue and cleared at WB, writers at t and t+1
+       to one byte and a reader at t+2: the first writer's WB clears the bit,
+       and the reader issues before the second write lands.
+     - serious
+     - The pending mask is the OR of the write masks of the context's
+       bundles in EX and WB.
+     - bench run ``test=stalls``
+   * - R3
+     - With ``hdr_out_ready`` and ``meta_out_ready`` registered first, an
+       output register that advances on the last cycle's ready repeats a beat
+       when ready rises and drops one when it falls.
+     - serious
+     - Both ready inputs load their output registers in the same cycle, with
+       the next beat staged beside them.
+     - bench run ``test=backpressure``
+   * - R4
+     - The core acknowledges a port write and is then reset. The cfg side may
+       miss the acknowledge, the core repeats the access after reset, and an
+       odd-word write commits a staging word that the reset cleared.
+     - serious
+     - Staging is on the cfg side. A synchronized core-reset flag holds the
+       cfg side's request low during the core reset, and the request rises
+       again after it. The access is made once or twice with the same data.
+     - bench run ``test=resets``
+   * - R5
+     - An instruction-store port access returns its row in the next cycle and
+       nothing stops the issue register from taking it as a bundle. An
+       entry-table port access in the cycle of a lookup loses one of them.
+     - serious
+     - An instruction-store port cycle makes the next FR cycle a bubble and
+       the fetch repeats the dropped address. A mask-table port cycle holds
+       issue. The entry table serves the port only when no lookup is due.
+     - bench runs ``test=port`` and ``test=branch``
+   * - R6
+     - A synchronous reset needs a clock edge, and a clock gate whose enable
+       comes from logic in reset stays closed, so a gated flop keeps its
+       state through reset.
+     - minor
+     - The synchronized reset is ORed into every clock-gate enable.
+     - bench run ``test=resets`` and the four-state reset simulation
+   * - R7
+     - Clearing the run bit between the two input beats strands a half-loaded
+       window whose start address was already read.
+     - minor
+     - The run bit is sampled at a window's first beat, and status has an
+       idle bit.
+     - bench run ``test=run``
+   * - R8
+     - The two-beat interfaces carry no first-beat marker. A core reset
+       between beats leaves the parser holding the second beat, which the
+       loader takes as a first beat.
+     - minor
+     - ``core_rst_n`` also resets the parser, editor and match-action stage,
+       as the integration notes state.
+     - bench run ``test=resets`` (its source and sinks are reset with the
+       core)
+   * - R9
+     - The bundle fields were said to add to 122 bits, but add to 118.
+     - minor
+     - The count is 118, with 10 reserved bits that must be zero.
+     - the specification's bundle table and the model's decoder
+   * - R10
+     - ``FIGURE mpps`` as 875 x N / C counts one header too many, so a
+       16.5-cycle engine would pass.
+     - minor
+     - The figure is 875 x (N - 1) / C.
+     - bench run ``test=workload``
+   * - R11
+     - The cell-area estimate of 5,200 um2 left 0.073 um2 per gate after the
+       scan flops, the size of a buffer.
+     - minor
+     - The estimate is 5,900 um2, and the outline is set from the first full
+       synthesis.
+     - trial synthesis and placement record in runs/
+   * - R12
+     - M6 and M8 are both horizontal and nothing in the grid joined them.
+     - minor
+     - Sparse M7 straps join M6 to M8.
+     - the power grid check and sign-off's grid and ir checks
+   * - R13
+     - The metadata output is held off for 60 cycles while the editor is
+       ready. The next packet's header drains and its context looks empty, so
+       a new window is loaded into it and the lookup overwrites metadata that
+       has not left yet.
+     - serious
+     - A context accepts a new window only after both its header and its
+       metadata have been copied into the output registers.
+     - bench run ``test=backpressure`` (long stall of each output alone)
+   * - R14
+     - A packet type whose entry is not valid had no outcome. Each natural
+       reading (hang, drop, forward) needs the neighbours to agree.
+     - serious
+     - The window is forwarded unchanged with metadata register 0 holding the
+       entry's tag and the rest zero, no bundle runs, status bit 2 is set,
+       and the next context follows in turn.
+     - bench run ``test=invalid``
+   * - R15
+     - Byte order was not defined. With lowest-offset-in-the-low-byte lanes,
+       adding 1 to bytes ``00 FF`` writes back ``01 FF``, and RTL and model
+       would agree on the wrong answer.
+     - serious
+     - Byte lanes, network-order fields, right-aligned short reads and the
+       order of immediates and byte enables are defined in the interface
+       document.
+     - bench run ``test=alu`` (IPv4 examples with carries)
+   * - R16
+     - Metadata registers that a program does not write keep an earlier
+       packet's values.
+     - minor
+     - Registers 1 to 15 are cleared when the type tag is written, before the
+       first bundle can write them.
+     - bench run ``test=alu`` (alternating programs)
+   * - R17
+     - An access past the end of the window: a wrapping crossbar writes byte
+       0, while a shifted range mask drops the overflow, so the interlock lets
+       a read of byte 0 through.
+     - serious
+     - Bytes at or beyond ``WINDOW_BYTES`` read zero, are never written and
+       never pending, and offsets never wrap, in both crossbars, the masks and
+       the model.
+     - bench run ``test=stalls`` (accesses at the window edge)

@@ -1,0 +1,16 @@
+// Integrated clock gate with scan enable
+module clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK(clock),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clock)
+  );
+
+endmodule
