@@ -54,9 +54,7 @@
       "tb/issue_unit_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -70,7 +68,8 @@
       "+test=invalid +seed=1",
       "+test=metadata +seed=1",
       "+test=bytes +seed=1",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 module issue_unit
   import issue_pkg::*;
 #(
-  parameter int WINDOW_BYTES = 128
+  parameter int WINDOW_BYTES = 112
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -244,7 +244,28 @@ package issue_tb_pkg;
     return bundles;
   endfunction
 
-  // The shortest bundles: END and three empty delay slots
+  // Bundle k reads four bytes at k with read slot (k + rotation) mod 3 and writes them
+  // back in place, XORed, with modify slot k mod 2. Every start offset is read by the
+  // given slots and every byte is written by both modify slots, and each write feeds the
+  // next bundle's read after the interlock stall.
+  function automatic bundle_list_t sweep_program(int rotation, int row);
+    bundle_list_t bundles;
+    for (int k = 0; k < 128; k++) begin
+      bundle_t bundle = nop(row);
+      int      slot = (k + rotation) % 3;
+      bundle.read[slot] = read_bytes(k, 4);
+      bundle.modify[k % 2] = modify_bytes(k, 4'b1111, OPERATION_XOR, slot);
+      bundle.modify_select[k % 2] = words(k % 4, 0);
+      bundles.push_back(bundle);
+    end
+    bundles.push_back(end_bundle(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    return bundles;
+  endfunction
+
+  // The shortest program: END and three empty delay slots
   function automatic bundle_list_t pass_program();
     bundle_list_t bundles;
     bundles.push_back(end_bundle());

@@ -1029,12 +1029,13 @@ module issue_unit_tb;
     return bundles;
   endfunction
 
-  // A port access in each delay-slot position. The access keeps its cycle while the
-  // packet starts one core cycle later on each pass, so its offset to the branch falls
-  // by one. A first pass finds the offset with no delay.
-  task automatic port_pass(int delay, int packet_type, int control_address, bit [15:0] address, bit write,
-                           int windows, output longint offset);
-      bit [31:0] word;
+  // A port access in each delay-slot position. The packet starts a number of core
+  // cycles after a cfg_clk edge while the access keeps its place, so the offset of the
+  // access to the branch falls by one per cycle of delay. A first pass with no delay
+  // gives the starting offset.
+  task automatic port_pass(int delay, int packet_type, int control_address, bit [15:0] address,
+                           bit write, int windows, output longint offset);
+    bit [31:0] word;
     bit [31:0] even;
     wait_idle();
     if (write) begin
@@ -1042,8 +1043,9 @@ module issue_unit_tb;
       even = model.read_register({address[15:1], 1'b0});
     end
     model.issue_log.delete();
-    while (cfg_edges % 4 != 0)
+    do
       @(posedge cfg_clk);
+    while (cfg_edges % 4 != 0);
     fork
       begin
         wait_core(delay);
@@ -1064,14 +1066,19 @@ module issue_unit_tb;
 
   task automatic sweep_port_access(int packet_type, int control_address, bit [15:0] address, bit write,
                                    int windows, string what);
-      bit     seen [int];
+    bit     seen [int];
     longint offset;
     longint start;
+    string  offsets = "";
     port_pass(0, packet_type, control_address, address, write, windows, start);
-    for (longint delay = start - 6 < 0 ? 0 : start - 6; delay <= start + 2; delay++) begin
+    for (longint delay = start > 8 ? start - 8 : 0; delay <= start + 4; delay++) begin
       port_pass(int'(delay), packet_type, control_address, address, write, windows, offset);
+      offsets = {offsets, $sformatf(" %0d", offset)};
       seen[int'(offset)] = 1;
+      if (offset < -2)
+        break;
     end
+    $display("%s: offsets%s", what, offsets);
     // A mask-table access holds issue in its own cycle, so nothing issues then
     for (int k = -1; k <= 5; k++)
       if (!seen.exists(k) && !(k == 0 && is_mask_address(address)))
@@ -1387,7 +1394,7 @@ module issue_unit_tb;
         8: port_write(unmapped[$urandom_range(unmapped.size() - 1)], $urandom);
         9: port_write(ADDRESS_STATUS, 32'h6);
         10: begin
-          // the spare bundles changes its DSCP immediate and its first bundle's offsets in traffic
+          // the spare program changes its DSCP immediate and its first bundle's offsets in traffic
           port_read(ADDRESS_MASK_TABLE + 16'(4 * ROW_DSCP), value);
           write_half(ADDRESS_MASK_TABLE + 16'(4 * ROW_DSCP), value ^ 32'h0400_0000, 32'hFC00_0000);
         end
@@ -1578,8 +1585,9 @@ module issue_unit_tb;
     for (int delay = 0; delay < 30; delay++) begin
       wait_idle();
       set_run(1);
-      while (cfg_edges % 4 != 0)
+      do
         @(posedge cfg_clk);
+      while (cfg_edges % 4 != 0);
       fork
         begin
           wait_core(delay);
@@ -1691,7 +1699,7 @@ module issue_unit_tb;
     header_ready_mode = READY_ALWAYS;
     meta_ready_mode = READY_ALWAYS;
 
-    // An invalid packet first after idle, and one behind a long bundles
+    // An invalid packet first after idle, and one behind a long program
     send(20);
     wait_idle();
     send(1);
@@ -1702,7 +1710,7 @@ module issue_unit_tb;
     check_counters();
   endtask
 
-  // Metadata registers that a bundles does not write
+  // Metadata registers that a program does not write
 
   task automatic test_metadata();
       bundle_list_t bundles;
@@ -1713,7 +1721,7 @@ module issue_unit_tb;
     load_common();
     load_row(row_of(24, 32'h1111_1111, 32'h2222_2222, 32'h3333_3333, 32'h4444_4444));
 
-    // one bundles writes registers 1 to 3, the other 0 and 4 to 9
+    // one program writes registers 1 to 3, the other 0 and 4 to 9
     bundle = nop(24);
     bundle.meta[0] = meta_write(1, META_WORD3);
     bundle.meta[1] = meta_write(2, META_WORD3);
@@ -1946,12 +1954,28 @@ module issue_unit_tb;
       expect_value(registers[15], 32'h1F2F_3F4F, "metadata source 3");
       expect_value(registers[0], 32'h5060_7081, "metadata source 4 into register 0");
     end
+
+    // Every offset through every read slot and every byte through both modify slots.
+    // The programs overwrite bytes 0 to 3, so the serial number check is off.
+    phase("byte sweep");
+    load_row(row_of(29, 32'hFFFF_FFFF, 32'h5AA5_C33C, 32'h0F1E_2D3C, 32'h8001_4002));
+    for (int rotation = 0; rotation < 3; rotation++) begin
+      load_program(132 * rotation, sweep_program(rotation, 29));
+      load_entry(34 + rotation, 132 * rotation, 1, 34 + rotation);
+    end
+    serial_check = 0;
+    for (int i = 0; i < 6; i++)
+      send(6'(34 + i % 3));
+    wait_idle();
+    serial_check = 1;
+    for (int p = last_packet() - 5; p <= last_packet(); p++)
+      expect_packet(p, 132, 2 * (window_bytes - 1), "byte sweep packet");
     check_counters();
   endtask
 
   // Random programs
 
-  // A straight-line bundles with forward branches, none of them in another's delay
+  // A straight-line program with forward branches, none of them in another's delay
   // slots, ending in an END with three delay slots. Bytes 0 to 3 keep the serial number.
   function automatic bundle_list_t random_program(int base, int length, int rows [$]);
     bundle_list_t bundles;
