@@ -354,10 +354,12 @@ Packet types with no valid entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 When the entry for a window's type has its valid bit clear, no bundle runs for
-that window. When its turn to execute comes, the context is passed straight to
-the output with the header as loaded, metadata register 0 holding the entry's
-tag field and registers 1 to 15 zero, and status bit 2 is set. The next context
-in turn follows.
+that window. When its turn to execute comes (fetch idle and the context ready,
+or the END target of the context before it due), the context is handed to the
+output at the end of that cycle, with the header as loaded, metadata register 0
+holding the entry's tag field and registers 1 to 15 zero, and status bit 2 is
+set at the same edge. The next context in turn follows. Its beats still leave
+after those of the context before it.
 
 Context hand-over
 ^^^^^^^^^^^^^^^^^
@@ -445,7 +447,12 @@ Address map
      - R
      - cycles in which the interlock stalled a bundle
 
-Every other address reads zero and ignores writes. Unused bits read zero. The
+Every other address reads zero and ignores writes. ``cfg_rdata`` reads zero
+after a write. STALL_CYCLES counts every cycle in which the interlock condition
+holds for the bundle in the issue register, also when a mask-table port access
+holds it in the same cycle. The idle bit and the counters are read as they
+stand in the access cycle. When a status bit is set and written with 1 in the
+same cycle, it stays set. Unused bits read zero. The
 counters are 32 bits, wrap, are cleared by the core reset and ignore writes.
 
 Writes to the two stores go in 64-bit halves. A write to an even word (address
@@ -468,9 +475,13 @@ the one that first registered it high (edge E), it raises its request to the
 core, holding address, data and direction. The core's two-stage synchronizer
 takes the request at the first ``core_clk`` edge after E and the next one; call
 the cycle that starts at the second of those edges cycle C. The access is made
-in cycle C+1, except an entry-table access in a cycle in which a lookup is due,
+in cycle C+1 (cycle A), except an entry-table access in a cycle in which a lookup is due,
 which is made in cycle C+2. A simulation with ideal clocks sees exactly this;
-in silicon the synchronizer may add one cycle.
+in silicon the synchronizer may add one cycle. The core raises its
+acknowledge at the end of cycle A+1, with the read data beside it, and the
+``cfg_clk`` side passes it to ``cfg_ack`` through its own two-register
+synchronizer. A write to an even store word is acknowledged at edge E from the
+staging register, with ``cfg_rdata`` unchanged.
 
 Accesses in flight
 ^^^^^^^^^^^^^^^^^^
@@ -522,7 +533,9 @@ Resets
 ------
 
 Both resets are asserted low at the pins and may change at any time. Each is
-synchronized to its own clock by two registers and applied synchronously.
+synchronized to its own clock by two registers and applied synchronously, so
+the reset state shows from the third cycle of its clock after the pin falls,
+and the logic runs again from the third cycle after the pin rises.
 
 .. list-table::
    :header-rows: 1
