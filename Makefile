@@ -17,3 +17,11 @@ signoff-bench:
 test: signoff-bench
 
 -include flow/flow.mk
+
+# Four-state reset simulation in Icarus, on the RTL, and shown to fail on a copy with a reset removed
+.PHONY: xcheck xcheck-fault
+xcheck:
+	scripts/xcheck.sh $(BUILD)/xcheck/rtl
+
+xcheck-fault:
+	! scripts/xcheck.sh $(BUILD)/xcheck/fault --patch tests/faults/output_path_no_reset.patch
