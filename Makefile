@@ -5,16 +5,20 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/issue_unit.toml
 BUILD := build
 
-.PHONY: all test bench signoff-bench signoff-early ci
+.PHONY: all test signoff-bench signoff-function
 
-all: bench
+all: test
 
 # Sign-off checks on the sources
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Everything CI runs
-test: signoff-bench
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff-function
+
+# Everything CI runs, each step in turn
+test:
+	scripts/ci.sh signoff-function xcheck xcheck-fault ci-place check-faults
 
 -include flow/flow.mk
 
