@@ -21,6 +21,7 @@ test:
 	scripts/ci.sh signoff-function xcheck xcheck-fault ci-place check-faults
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 # Four-state reset simulation in Icarus, on the RTL, and shown to fail on a copy with a reset removed
 .PHONY: xcheck xcheck-fault

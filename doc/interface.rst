@@ -385,7 +385,8 @@ staging register of a path:
   full, else from the context's next beat if one is available.
 * S loads the context's next beat when S is empty and O does not take that
   beat, or when O takes S's beat in this cycle.
-* ``*_valid`` is O's full flag.
+* ``*_valid`` is O's full flag. While it is low, the data output keeps the
+  last beat sent; after a core reset it is undefined until the first beat.
 
 A beat becomes available in the first cycle in which its context has been
 handed to the output and the beats before it on that path have been taken

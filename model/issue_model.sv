@@ -99,8 +99,11 @@ package issue_model_pkg;
     bit         hands_over;
   } writeback_t;
 
+  // An output register keeps its data while it is empty. What it holds after a core
+  // reset is not specified, so known stays clear until the first beat is loaded.
   typedef struct {
     bit         full;
+    bit         known;
     bit [511:0] data;
     int         packet;
     int         beat;
@@ -298,10 +301,12 @@ package issue_model_pkg;
       execute_stage.valid = 0;
       writeback_stage.valid = 0;
       header_path.full = 0;
+      header_path.known = 0;
       header_path.staged = 0;
       header_path.position = 0;
       header_path.next_beat = 0;
       meta_path.full = 0;
+      meta_path.known = 0;
       meta_path.staged = 0;
       meta_path.position = 0;
       meta_path.next_beat = 0;
@@ -315,8 +320,6 @@ package issue_model_pkg;
 
     // Outputs in the current cycle
     function bit input_ready();
-      if (in_reset)
-        return 0;
       return next_second || (run && context_state[load_context] == CONTEXT_EMPTY);
     endfunction
 
@@ -635,6 +638,7 @@ package issue_model_pkg;
         path.staged_beat = path.next_beat;
       end else begin
         path.full = 1;
+        path.known = 1;
         path.data = data;
         path.packet = context_packet[c];
         path.beat = path.next_beat;
@@ -659,6 +663,7 @@ package issue_model_pkg;
       if (load) begin
         if (path.staged) begin
           path.full = 1;
+          path.known = 1;
           path.data = path.staged_data;
           path.packet = path.staged_packet;
           path.beat = path.staged_beat;

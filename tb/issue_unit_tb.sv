@@ -176,6 +176,11 @@ module issue_unit_tb;
     #(core_period / 4.0);
   endtask
 
+  task automatic at_test_phase();
+      @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
   task automatic reset_pulse(bit core, bit cfg, realtime length = 40.0);
       if (core)
       core_rst_n = 0;
@@ -363,10 +368,15 @@ module issue_unit_tb;
     if (core_rst_n && meta_valid && meta_ready && recording)
       meta_beats.push_back('{cycle, {256'b0, meta_data}});
 
-    // Model
-    model.in_reset = !core_rst_n || cycle < core_reset_rise_cycle + 2;
-    if (!core_rst_n && cycle < core_reset_fall_cycle + 3)
-      compare_from = core_reset_fall_cycle + 3;
+    // Model. In test mode the pins change before this point and the next edge applies
+    // them directly, so there is no cycle to skip.
+    if (test_mode) begin
+      model.in_reset = !core_rst_n;
+    end else begin
+      model.in_reset = !core_rst_n || cycle < core_reset_rise_cycle + 2;
+      if (!core_rst_n && cycle < core_reset_fall_cycle + 3)
+        compare_from = core_reset_fall_cycle + 3;
+    end
     if (checking && cycle >= compare_from) begin
       if (in_ready !== model.input_ready())
         fail($sformatf("hdr_in_ready %0b, model %0b", in_ready, model.input_ready()));
@@ -375,11 +385,17 @@ module issue_unit_tb;
       else if (out_valid && out_data !== model.header_path.data)
         fail($sformatf("hdr_out_data of packet %0d beat %0d\n  seen  %h\n  model %h",
                        model.header_path.packet, model.header_path.beat, out_data, model.header_path.data));
+      else if (!out_valid && model.header_path.known && out_data !== model.header_path.data)
+        fail($sformatf("hdr_out_data changed while hdr_out_valid is low\n  seen  %h\n  held  %h",
+                       out_data, model.header_path.data));
       if (meta_valid !== model.meta_path.full)
         fail($sformatf("meta_out_valid %0b, model %0b", meta_valid, model.meta_path.full));
       else if (meta_valid && meta_data !== model.meta_path.data[255:0])
         fail($sformatf("meta_out_data of packet %0d beat %0d\n  seen  %h\n  model %h",
                        model.meta_path.packet, model.meta_path.beat, meta_data, model.meta_path.data[255:0]));
+      else if (!meta_valid && model.meta_path.known && meta_data !== model.meta_path.data[255:0])
+        fail($sformatf("meta_out_data changed while meta_out_valid is low\n  seen  %h\n  held  %h",
+                       meta_data, model.meta_path.data[255:0]));
     end
     model.step(source_valid, beat_data, beat_type, header_ready, meta_ready);
     if (model.errors != 0)
@@ -1461,7 +1477,8 @@ module issue_unit_tb;
   endtask
 
   task automatic test_reset();
-      bit [31:0] value;
+      int        waited;
+    bit [31:0] value;
     bit [31:0] previous;
     bit [31:0] word;
     bit        completed;
@@ -1564,6 +1581,46 @@ module issue_unit_tb;
     check_counters();
     restart_traffic(20);
     wait_idle();
+
+    // Test mode with scan_en low: the pins act at the next edge without the synchronizer,
+    // so the outputs are compared through each reset with no cycle left out. The pins
+    // change a quarter period after a rising edge, ahead of the sampling point.
+    at_test_phase();
+    test_mode = 1;
+    for (int trial = 0; trial < 4; trial++) begin
+      header_ready_mode = READY_RANDOM;
+      meta_ready_mode = READY_RANDOM;
+      header_ready_percent = 80;
+      meta_ready_percent = 80;
+      restart_traffic(20);
+      wait_core($urandom_range(20, 200));
+      at_test_phase();
+      waited = 0;
+      while (!(hdr_in_ready && (hdr_out_valid || meta_out_valid)) && waited < 2000) begin
+        #(core_period);
+        waited++;
+      end
+      if (waited == 2000)
+        fail("no traffic for the test-mode reset");
+      fork
+        reset_pulse(1, trial == 3);
+        begin
+          #(core_period);
+          expect_value(hdr_in_ready, 0, "hdr_in_ready one edge into a test-mode reset");
+          expect_value(hdr_out_valid, 0, "hdr_out_valid one edge into a test-mode reset");
+          expect_value(meta_out_valid, 0, "meta_out_valid one edge into a test-mode reset");
+        end
+      join
+      port_check(ADDRESS_CONTROL);
+      header_ready_mode = READY_ALWAYS;
+      meta_ready_mode = READY_ALWAYS;
+      check_counters();
+      restart_traffic(10);
+      wait_idle();
+      check_counters();
+    end
+    at_test_phase();
+    test_mode = 0;
   endtask
 
   // Run bit
@@ -1575,6 +1632,9 @@ module issue_unit_tb;
     longint    offset;
     int        waited;
     int        clear_access;
+    int        set_access;
+    int        waiting_empty;
+    int        waiting_busy;
     bundle_list_t  bundles;
 
     load_common();
@@ -1637,6 +1697,38 @@ module issue_unit_tb;
     for (int i = 0; i < 30; i++)
       send(1 + i % WORKLOAD_TYPES);
     wait_idle();
+    check_counters();
+
+    // Run bit set again while a first beat waits. With both outputs ready the context is
+    // empty by then, and holding the metadata output keeps it full for a while.
+    waiting_empty = 0;
+    waiting_busy = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      if (delay % 2)
+        meta_hold_until = core_edges + 250 + 21 * delay;
+      for (int i = 0; i < 6; i++)
+        send(1 + i % WORKLOAD_TYPES);
+      wait_core(13 * delay);
+      set_run(0);
+      wait_core(8 * delay);
+      if (source_queue.size() == 0)
+        continue;
+      set_run(1);
+      set_access = last_access_id;
+      wait_idle();
+      first_beat = -1;
+      foreach (model.packets[p])
+        if (first_beat < 0 && model.packets[p].first_beat > model.access_cycle[set_access])
+          first_beat = model.packets[p].first_beat;
+      if (first_beat == model.access_cycle[set_access] + 1)
+        waiting_empty++;
+      else
+        waiting_busy++;
+    end
+    $display("run bit set with a first beat waiting: %0d times at an empty context, %0d at a busy one",
+             waiting_empty, waiting_busy);
+    if (waiting_empty < 3 || waiting_busy < 2)
+      fail("too few cases of the run bit set with a first beat waiting");
     check_counters();
   endtask
 
