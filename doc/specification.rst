@@ -250,11 +250,16 @@ The area is set by a starting utilization of 46% (standard cells, taps and
 macros over the L's area), because the crossbar is bound by wiring. The plan's
 estimate was 5,900 um2 of cells (5,340 flops as SDFHx1 and about 44,000 gates
 at 0.09 um2) and 4,400 um2 of macros, which gives an L of about 22,500 um2: a
-bounding box near 201 x 134 um with a 67 x 67 um notch. The L is three
-quarters of the box (5/6 of the width times 1/2 of the height plus the full
-width times 1/2), so for an L area A the box is ``sqrt(A / 0.75 * 1.5)`` wide.
-The outline is recomputed from the first full synthesis and fixed at RTL
-freeze.
+bounding box near 201 x 134 um with a 67 x 67 um notch. The notch
+takes a sixth of the box, so the L is 5/6 of it. For an L area A and a box
+1.5 times as wide as it is high, the height is ``sqrt(A / 1.25)``.
+
+The first full synthesis at ``WINDOW_BYTES`` = 112 gave 11,162 um2 of cells
+and macros (Liberty areas). With scan flops counted as SDFH and the taps, the
+outline that gives 46% is 220.32 x 146.88 um with a 73.44 x 73.44 um notch,
+on the placement grid, and the core inside a 2.16 um margin has an L of
+25,712 um2. flow/outline.mk holds these figures and scripts/ has its
+generator. They are fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,7 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 export DESIGN_NAME = issue_unit
 export PLATFORM = asap7
 export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
 
 # Macro views, derived from the installed platform by scripts/macro_list.py
 include $(FLOW_BUILD)/macros.mk
@@ -31,8 +32,11 @@ export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 
 # Floorplan
 include $(PROJECT_ROOT)/flow/outline.mk
+# Pins are placed by our own script in the floorplan and left FIRM, which the stock pin placer of the
+# placement stage then leaves alone.
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+# Synchronizer first stages stay plain flops
 export SCAN_EXCLUDE = *.first_stage*
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2.16

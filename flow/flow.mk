@@ -2,7 +2,7 @@
 # A stage runs again only when the content of its inputs changes: each stage keeps a checksum of its
 # inputs, which is rewritten only when it differs, and the stage depends on that file alone.
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 ORFS_RESULTS := $(FLOW_BUILD)/results/asap7/issue_unit/base
 ORFS_LOGS := $(FLOW_BUILD)/logs/asap7/issue_unit/base
