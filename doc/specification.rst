@@ -258,8 +258,8 @@ The first full synthesis at ``WINDOW_BYTES`` = 112 gave 11,162 um2 of cells
 and macros (Liberty areas). With scan flops counted as SDFH and the taps, the
 outline that gives 46% is 220.32 x 146.88 um with a 73.44 x 73.44 um notch,
 on the placement grid, and the core inside a 2.16 um margin has an L of
-25,712 um2. flow/outline.mk holds these figures and scripts/ has its
-generator. They are fixed at RTL freeze.
+25,712 um2. flow/outline.mk holds these figures, written by its
+generator flow/scripts/outline.tcl. They are fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

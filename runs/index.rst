@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in mode ``func``, with the flow's placement
+parasitics and ideal clocks unless a row says otherwise. Hold is the worst hold
+slack. Area is standard cells plus macros from Liberty, at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - B
+     - 672970c (WINDOW_BYTES 128)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,913
+     - trial_synthesis.rst
+   * - C
+     - 672970c
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - 11,913
+     - placement.rst
+   * - D
+     - 672970c
+     - detailed placement
+     - -151.2
+     - -1,303
+     - +4.7
+     -
+     -
+     - 11,913
+     - placement.rst
+   * - E
+     - eff795e (WINDOW_BYTES 112)
+     - detailed placement, stale outline
+     -
+     -
+     -
+     -
+     -
+     - 11,162
+     - placement.rst
+   * - F, G
+     - 285e178
+     - detailed placement
+     - +56.1
+     - 0
+     - +8.9
+     - 0.194 (placer)
+     -
+     - 11,162
+     - placement.rst
