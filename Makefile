@@ -30,3 +30,12 @@ xcheck:
 
 xcheck-fault:
 	! scripts/xcheck.sh $(BUILD)/xcheck/fault --patch tests/faults/output_path_no_reset.patch
+
+# Scan shift simulation through every chain of a placed or routed database, and the same with one chain cut
+SCAN_ODB ?= build/flow/3_place.odb
+.PHONY: scan-shift scan-shift-fault
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_ODB) $(BUILD)/scan/shift
+
+scan-shift-fault:
+	! scripts/scan_shift.sh $(SCAN_ODB) $(BUILD)/scan/cut --break
