@@ -26,7 +26,7 @@ last column names the testbench run or the flow run that covers it.
      - The target waits in a redirect register and replaces the fetch of the
        branch address + 4 when it is due. A branch or END inside another's
        delay slots is ignored and sets a sticky status bit.
-     - bench run ``test=branch``
+     - bench run ``test=redirect``
    * - R2
      - With pending bits set at issue and cleared at WB, writers at t and t+1
        to one byte and a reader at t+2: the first writer's WB clears the bit,
@@ -34,7 +34,7 @@ last column names the testbench run or the flow run that covers it.
      - serious
      - The pending mask is the OR of the write masks of the context's
        bundles in EX and WB.
-     - bench run ``test=stalls``
+     - bench run ``test=interlock``
    * - R3
      - With ``hdr_out_ready`` and ``meta_out_ready`` registered first, an
        output register that advances on the last cycle's ready repeats a beat
@@ -51,7 +51,7 @@ last column names the testbench run or the flow run that covers it.
      - Staging is on the cfg side. A synchronized core-reset flag holds the
        cfg side's request low during the core reset, and the request rises
        again after it. The access is made once or twice with the same data.
-     - bench run ``test=resets``
+     - bench run ``test=reset``
    * - R5
      - An instruction-store port access returns its row in the next cycle and
        nothing stops the issue register from taking it as a bundle. An
@@ -60,14 +60,14 @@ last column names the testbench run or the flow run that covers it.
      - An instruction-store port cycle makes the next FR cycle a bubble and
        the fetch repeats the dropped address. A mask-table port cycle holds
        issue. The entry table serves the port only when no lookup is due.
-     - bench runs ``test=port`` and ``test=branch``
+     - bench runs ``test=port`` and ``test=redirect``
    * - R6
      - A synchronous reset needs a clock edge, and a clock gate whose enable
        comes from logic in reset stays closed, so a gated flop keeps its
        state through reset.
      - minor
      - The synchronized reset is ORed into every clock-gate enable.
-     - bench run ``test=resets`` and the four-state reset simulation
+     - bench run ``test=reset`` and the four-state reset simulation
    * - R7
      - Clearing the run bit between the two input beats strands a half-loaded
        window whose start address was already read.
@@ -82,7 +82,7 @@ last column names the testbench run or the flow run that covers it.
      - minor
      - ``core_rst_n`` also resets the parser, editor and match-action stage,
        as the integration notes state.
-     - bench run ``test=resets`` (its source and sinks are reset with the
+     - bench run ``test=reset`` (its source and sinks are reset with the
        core)
    * - R9
      - The bundle fields were said to add to 122 bits, but add to 118.
@@ -132,14 +132,14 @@ last column names the testbench run or the flow run that covers it.
      - Byte lanes, network-order fields, right-aligned short reads and the
        order of immediates and byte enables are defined in the interface
        document.
-     - bench run ``test=alu`` (IPv4 examples with carries)
+     - bench run ``test=bytes`` (IPv4 examples with carries)
    * - R16
      - Metadata registers that a program does not write keep an earlier
        packet's values.
      - minor
      - Registers 1 to 15 are cleared when the type tag is written, before the
        first bundle can write them.
-     - bench run ``test=alu`` (alternating programs)
+     - bench run ``test=metadata`` (alternating programs)
    * - R17
      - An access past the end of the window: a wrapping crossbar writes byte
        0, while a shifted range mask drops the overflow, so the interlock lets
@@ -148,4 +148,4 @@ last column names the testbench run or the flow run that covers it.
      - Bytes at or beyond ``WINDOW_BYTES`` read zero, are never written and
        never pending, and offsets never wrap, in both crossbars, the masks and
        the model.
-     - bench run ``test=stalls`` (accesses at the window edge)
+     - bench run ``test=interlock`` (accesses at the window edge)
