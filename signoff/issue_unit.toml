@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/issue_unit/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/issue_unit/base/6_final.odb"
-gds = "build/flow/results/asap7/issue_unit/base/6_final.gds"
+odb = "build/backend/results/asap7/issue_unit/base/6_final.odb"
+gds = "build/backend/results/asap7/issue_unit/base/6_final.gds"
 
 # Macros: the kit ships no model for the 128x64, and its 64x21 model ORs writes
 [[macro]]
