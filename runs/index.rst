@@ -69,3 +69,23 @@ slack. Area is standard cells plus macros from Liberty, at synthesis.
      -
      - 11,162
      - placement.rst
+   * - H
+     - 7f199e6
+     - clock tree
+     - -7.9 (both corners)
+     - -7.9
+     - -106.4
+     -
+     -
+     - 12,905
+     - clock_tree.rst
+   * - J
+     - 7f199e6
+     - global route
+     - -262.1
+     - -16,694
+     - -195.0 (FF)
+     - 0
+     -
+     - 12,905
+     - clock_tree.rst

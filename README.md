@@ -17,10 +17,14 @@ integration notes (`doc/integration.rst`).
 
 ## Status
 
-The design is **not signed off**. It is placed on its L floorplan at 875 MHz
-with scan flops, clock gates, OCV and uncertainty in, and its RTL and bench
-pass the sign-off command's function checks. Clock trees, routing and the full
-sign-off run are open.
+The design is **not signed off**, and the RTL is not frozen. It is placed on
+its L floorplan at 875 MHz with scan flops, clock gates, OCV and uncertainty
+in, and its RTL and bench pass the sign-off command's function checks. The
+clock tree is built and global route has no overflow, but timing there misses
+(setup -262 ps at SS, hold -195 ps at FF) because the registers behind clock
+gates are clocked about 225 ps after the free-running ones. Detailed routing,
+GDS and the full sign-off run are open; signoff/pending lists every open item
+with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,7 +37,10 @@ sign-off run are open.
 | Scan | 8 chains on core_clk, 1 on cfg_clk | 8 x 770 or 771, 1 x 122 | run F |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make signoff-function`, commit d0348f2 |
 | Coverage | 90% of lines and branches | 378 of 378 lines, 213 of 213 branches | `make signoff-function`, commit d0348f2 |
-| Hold at FF, IR drop 3%, DRC, LVS, port budgets after the tree | as the limits give | not measured yet | |
+| Routing | no overflow, signals on M1 to M7 | global route: no overflow, M7 at 1.5% | run J, commit 7f199e6 |
+| Setup and hold after the tree | slack not negative at SS and FF | global route, estimated wires: setup -262.1 ps (SS), hold -195.0 ps (FF) | run J, commit 7f199e6 |
+| Scan shift | every chain shifts | 9 chains, 6,284 flops | `make scan-shift` on run G |
+| IR drop 3%, DRC, LVS, port budgets after the tree | as the limits give | not measured yet | |
 
 Run records are in runs/ (`runs/index.rst`). Open items stand in
 signoff/pending with their figures.
@@ -55,5 +62,10 @@ signoff/issue_unit.toml` is a sign-off.
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saved under build/flow/ and rerun only when the content of its inputs changes |
 | `make outline` | Recomputes flow/outline.mk from the synthesized area (fixed at RTL freeze) |
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
+| `make scan-shift` | Scan shift simulation through every chain of the placed database |
+| `make cts`, `make route`, `make final`, `make gds`, `make signoff` | Back end to GDS and the full sign-off run (flow/backend.mk) |
 
-build/ is ignored by git and may be a link to a cache folder.
+`make signoff` runs only the sign-off command so far. The project's own scripts
+(scan shift, four-state reset simulation, floorplan and SLVT checks) are
+separate targets and are not yet chained into it. build/ is ignored by git
+and may be a link to a cache folder.
