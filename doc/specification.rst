@@ -331,9 +331,13 @@ Budgets
 
 The period is 1142.8 ps. Setup uncertainty is 35 ps and hold uncertainty
 8 ps. Estimates include 5% OCV on cells and nets and 10% on the macros, whose
-only view is typical, so macro figures are estimates. The macros are clocked
-slightly early from the register tree, which eases hold at their inputs and
-costs only the slack above. SLVT is kept to at most 25% of cells. Static IR
+only view is typical, so macro figures are estimates. Each macro is clocked from
+the register tree by a buffer of its own, a sibling of the nearest register
+leaf buffer, so it is clocked with the registers around it. The plan first
+hung the macros one level early, straight on the branch nets; in the first
+clock tree, four macros on one branch net loaded it with their long clock
+wires and came out up to 300 ps late at global route, with the leaves of that
+branch (record: Clock tree, runs H and J). SLVT is kept to at most 25% of cells. Static IR
 drop is at most 3% per rail with 2.0 mW per 128x64 macro and 0.8 mW for the
 64x21.
 

@@ -10,10 +10,9 @@ SIGNOFF_JOBS ?= 8
 
 # Stage settings
 # The tree is repaired by our own hook after the SDC is read again with the tree built, so the stock repair
-# inside the CTS step is skipped. The tree builder treats the clock gates as macro sinks and balances them
-# against the free-running registers, so the registers behind the gates still come about 225 ps after the
-# free-running ones at the fast corner, level balancing or not. Repair after global route is skipped for
-# now, because with that skew its hold phase made 10 passes in 4 minutes.
+# inside the CTS step is skipped. Each SRAM gets its own clock buffer beside a register leaf (cts_repair.tcl).
+# Global routing repairs again on its own parasitics: long, high-fanout nets that the placement estimate
+# priced low came out up to 180 ps slower once routed.
 BACKEND_ARGS := $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(BACKEND) \
 	BACKEND_SDC=$(CURDIR)/constraints/issue_unit.sdc \
 	PRE_CTS_TCL=$(CURDIR)/flow/scripts/cts.tcl \
@@ -21,18 +20,17 @@ BACKEND_ARGS := $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(BACKEND) \
 	SKIP_CTS_REPAIR_TIMING=1 \
 	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -balance_levels" \
 	SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=15 \
-	SKIP_INCREMENTAL_REPAIR=1 \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/route.tcl \
 	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_rc.tcl
 BACKEND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(BACKEND_ARGS)
 
-.PHONY: cts route final gds signoff views backend-step
+.PHONY: cts route eco final gds signoff views backend-step
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
-route: $(BACKEND_RESULTS)/5_route.odb
+route: $(BACKEND_RESULTS)/5_3_fillcell.odb
+eco: $(BACKEND_RESULTS)/5_route.odb
 final: $(BACKEND_RESULTS)/6_final.odb
 gds: $(BACKEND_RESULTS)/6_final.gds
-signoff: build/signoff-full/report.json
 
 # One or more ORFS steps in the back end's work area, e.g. make backend-step STEPS=do-5_1_grt
 backend-step:
@@ -57,8 +55,15 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route.
 	test -s $(BACKEND_REPORTS)/grt_timing.rpt
 
 # Detailed route and fill cells
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
-	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database: extraction at both corners, repair, and routing of the changed nets only
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(BACKEND_ORFS) do-5_route.sdc
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/5_4_eco.rpt
+	cat $(BACKEND_REPORTS)/5_4_eco.rpt
 
 # Metal fill and final reports
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb flow/scripts/final_rc.tcl
@@ -75,6 +80,40 @@ views: $(BACKEND_RESULTS)/6_final.gds
 	$(BACKEND_ORFS) do-generate_abstract CORNERS=fast
 	cp $(BACKEND_RESULTS)/issue_unit.lib $(BACKEND_RESULTS)/issue_unit_fast.lib
 
-# Full sign-off, both modes and both corners on extracted parasitics
-build/signoff-full/report.json: $(BACKEND_RESULTS)/6_final.gds $(ORFS_RESULTS)/1_2_yosys.v signoff/issue_unit.toml
-	signoff run signoff/issue_unit.toml -j $(SIGNOFF_JOBS) --out build/signoff-full
+# Sign-off: the sign-off command on the final layout (both modes, both corners, extracted parasitics), then
+# the project's own checks on the final netlist and layout. Every step runs even after a failure, and the
+# target fails if any step failed; build/ci/STEP.log keeps each step's output.
+FINAL_ODB := $(BACKEND_RESULTS)/6_final.odb
+FINAL_GDS := $(BACKEND_RESULTS)/6_final.gds
+FINAL_V := $(BACKEND_RESULTS)/6_final.v
+OWN := build/signoff-own
+
+signoff: $(FINAL_GDS) $(ORFS_RESULTS)/1_2_yosys.v
+	scripts/ci.sh signoff-run own-scan-shift own-scan-shift-fault own-xcheck own-floorplan own-slvt own-macros
+
+.PHONY: signoff-run own-scan-shift own-scan-shift-fault own-xcheck own-floorplan own-slvt own-macros
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff-full
+
+# Scan shift through every chain of the final netlist, and the same with one chain cut
+own-scan-shift:
+	scripts/scan_shift.sh $(FINAL_ODB) $(OWN)/scan
+
+own-scan-shift-fault:
+	! scripts/scan_shift.sh $(FINAL_ODB) $(OWN)/scan-cut --break
+
+# Four-state reset simulation on the final netlist
+own-xcheck:
+	scripts/xcheck.sh $(OWN)/xcheck --netlist $(FINAL_V) --chains
+
+# Floorplan, pins, macros, scan flops, layers and the utilization of the L
+own-floorplan:
+	CHECK_ODB=$(FINAL_ODB) START_ODB=$(FLOW_BUILD)/2_floorplan.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# SLVT share of the cells, at most 25%
+own-slvt:
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/check_slvt.tcl
+
+# No 256x128 view in the final netlist or the GDS
+own-macros:
+	$(PYTHON_EXE) scripts/macro_list.py --platform $(FLOW_HOME)/platforms/asap7 --netlist $(FINAL_V) --gds $(FINAL_GDS)

@@ -9,6 +9,8 @@ ORFS_LOGS := $(FLOW_BUILD)/logs/asap7/issue_unit/base
 ORFS_REPORTS := $(FLOW_BUILD)/reports/asap7/issue_unit/base
 RTL_FILES ?= $(shell grep -v '^//' rtl/files.f)
 PYTHON ?= python3
+# Python with the klayout module, for reading GDS
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets DONT_USE_CELLS itself, so the
 # list is given on the command line.
@@ -139,3 +141,16 @@ check-faults: $(FLOW_BUILD)/2_floorplan.odb
 	fi; \
 	grep -q "instantiates the withdrawn view" $(FLOW_BUILD)/faults/withdrawn_macro.log; \
 	echo "tests/cases/withdrawn_macro.sv: rejected by macro_list ($$(grep -m1 ERROR $(FLOW_BUILD)/faults/withdrawn_macro.log))"
+	@if $(PYTHON) scripts/macro_list.py --platform $(FLOW_HOME)/platforms/asap7 --netlist tests/cases/withdrawn_macro.sv \
+	     > $(FLOW_BUILD)/faults/withdrawn_netlist.log 2>&1; then \
+	  echo "tests/cases/withdrawn_macro.sv as a netlist: macro_list passed it"; exit 1; \
+	fi; \
+	grep -q "instantiates the withdrawn view" $(FLOW_BUILD)/faults/withdrawn_netlist.log; \
+	echo "tests/cases/withdrawn_macro.sv as a netlist: rejected by macro_list ($$(grep -m1 ERROR $(FLOW_BUILD)/faults/withdrawn_netlist.log))"
+	@$(PYTHON_EXE) tests/cases/withdrawn_layout.py $(FLOW_BUILD)/faults/withdrawn.gds
+	@if $(PYTHON_EXE) scripts/macro_list.py --platform $(FLOW_HOME)/platforms/asap7 --gds $(FLOW_BUILD)/faults/withdrawn.gds \
+	     > $(FLOW_BUILD)/faults/withdrawn_gds.log 2>&1; then \
+	  echo "tests/cases/withdrawn_layout.py: macro_list passed its GDS"; exit 1; \
+	fi; \
+	grep -q "holds the withdrawn view" $(FLOW_BUILD)/faults/withdrawn_gds.log; \
+	echo "tests/cases/withdrawn_layout.py: rejected by macro_list ($$(grep -m1 ERROR $(FLOW_BUILD)/faults/withdrawn_gds.log))"

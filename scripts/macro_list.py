@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--config", nargs="*", default=[], type=pathlib.Path, help="make files that must name no withdrawn view")
     parser.add_argument("--rtl", nargs="*", default=[], type=pathlib.Path)
     parser.add_argument("--netlist", nargs="*", default=[], type=pathlib.Path)
+    parser.add_argument("--gds", nargs="*", default=[], type=pathlib.Path, help="layouts whose cells must include no withdrawn view")
     parser.add_argument("--mk", type=pathlib.Path, help="make include to write with the views of the macros the RTL uses")
     args = parser.parse_args()
 
@@ -67,6 +68,23 @@ def main():
         for line in text.splitlines():
             if WITHDRAWN.search(line) and re.search(r"\bfake\w*256x128", line):
                 errors.append(f"{path}: refers to a withdrawn view: {line.strip()[:120]}")
+
+    # Cells of the layout
+    for path in args.gds:
+        try:
+            import klayout.db as kdb
+        except ImportError:
+            sys.exit("macro_list: the klayout module is needed to read a GDS (run with $PYTHON_EXE)")
+        layout = kdb.Layout()
+        layout.read(str(path))
+        cells = [layout.cell(index).name for index in range(layout.cells())]
+        if not cells:
+            errors.append(f"{path}: no cell read")
+        for name in cells:
+            if WITHDRAWN.search(name):
+                errors.append(f"{path}: holds the withdrawn view {name}")
+        placed = sorted(name for name in cells if name in every)
+        print(f"{path}: {len(cells)} cells, macros: {' '.join(placed) or 'none'}")
 
     for name in sorted(used):
         if usable[name]["lib"] is None:

@@ -1,11 +1,11 @@
 # Clock tree completion and timing repair
 
 set block [ord::get_db_block]
+set ::sram_clock_buffers 0
 
 # SRAM clock pins
-# Each SRAM hangs on the input net of the nearest leaf buffer of the free-running register branch, one
-# buffer ahead of the registers that drive its inputs, so it is clocked slightly early from the register
-# tree. The branch that clocks the clock gates carries balancing delay and came 250 ps late. The path back to
+# Each SRAM gets its own buffer on the input net of the nearest leaf buffer of the free-running register
+# branch, so it is clocked at the same level as the registers that drive its inputs. The branch that clocks the clock gates carries balancing delay and came 250 ps late. The path back to
 # the clock port is traced, so that an SRAM can never end up behind a clock gate.
 set leaf_buffers {}
 foreach net [$block getNets] {
@@ -55,8 +55,25 @@ foreach entry $::macro_clock_pins {
     }
   }
 
-  $iterm connect $input_net
-  puts "Clock pin $name/clk on [$input_net getName], $stages buffers from $root ([expr {$best_distance / 1000.0}] um from [$best getName])"
+  # Own buffer
+  # A sibling of the leaf buffer drives the SRAM alone, so the SRAM is clocked with the registers of that leaf
+  # and its long clock wire loads neither the branch net nor the leaf's registers. Hung straight on the
+  # branch net, four SRAMs on one net were clocked up to 300 ps late at global route and delayed their
+  # sibling leaves by up to 190 ps.
+  lassign [$best getLocation] x y
+  set buffer_name "sram_clkbuf_[incr ::sram_clock_buffers]"
+  set buffer [odb::dbInst_create $block [$best getMaster] $buffer_name]
+  set own_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $own_net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { $term connect $input_net }
+    if {[$term isOutputSignal]} { $term connect $own_net }
+  }
+  $iterm connect $own_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set own_net [$own_net getName]
+  puts "Clock pin $name/clk on $own_net behind $buffer_name from [$input_net getName], [expr {$stages + 1}] buffers from $root ([expr {$best_distance / 1000.0}] um from [$best getName])"
 }
 
 # Constraints with the tree built

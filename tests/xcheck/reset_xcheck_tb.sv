@@ -31,6 +31,8 @@ module reset_xcheck_tb;
 
   int errors = 0;
   int checked = 0;
+  // +chains: scan chains are stitched, so scan_out is the last register of a chain (data, not control)
+  bit chains;
 
   issue_unit dut (.*);
 
@@ -39,6 +41,7 @@ module reset_xcheck_tb;
 
   // Data inputs stay unknown throughout, so only the design's own resets can make the controls known
   initial begin
+    chains = $test$plusargs("chains");
     hdr_in_valid = 1'b0;
     hdr_in_data = 'x;
     hdr_in_type = 'x;
@@ -89,7 +92,7 @@ module reset_xcheck_tb;
 
   task automatic check_cfg();
     checked++;
-    if ($isunknown(cfg_ack) || $isunknown(scan_out)) begin
+    if ($isunknown(cfg_ack) || (!chains && $isunknown(scan_out))) begin
       errors++;
       if (errors < 10)
         $display("unknown control at %0t: cfg_ack=%b scan_out=%b", $time, cfg_ack, scan_out);
