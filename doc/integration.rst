@@ -31,6 +31,12 @@ other. The register-port crossing assumes that ``cfg_clk`` is at least four
 times slower than ``core_clk``. In scan shift both clocks run at 100 MHz.
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
+The mean ``core_clk`` insertion delay from the pin to the registers is
+333 ps at SS, 253 ps at TT and 208 ps at FF, with 108 ps of skew at SS (sign-off
+run of run N, extracted). Each SRAM is clocked from its own buffer beside a
+register leaf, with the registers around it. The top's tree should balance
+the block's clock pin against these figures.
+
 Floorplan and pins
 ------------------
 

@@ -7,6 +7,8 @@ BACKEND_RESULTS := $(BACKEND)/results/asap7/issue_unit/base
 BACKEND_LOGS := $(BACKEND)/logs/asap7/issue_unit/base
 BACKEND_REPORTS := $(BACKEND)/reports/asap7/issue_unit/base
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, the figures that the check "record" holds later runs to
+SIGNOFF_FLAGS ?=
 
 # Stage settings
 # The tree is repaired by our own hook after the SDC is read again with the tree built, so the stock repair
@@ -58,12 +60,20 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route.
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database: extraction at both corners, repair, and routing of the changed nets only
+# Timing ECO on the routed database (ECO=1): extraction at both corners, repair, and routing of the changed
+# nets. Its repair works (run N: setup -23.5 to +0.6 ps, hold -20.6 to +5.1 ps on the estimates of the changed
+# nets), but the router then reported 1.17 million markers in its first pass over the whole block and was
+# stopped; the changed nets' routing is still open. Without ECO=1 the routed database goes on unchanged.
+ECO ?= 0
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(BACKEND_ORFS) do-5_route.sdc
+ifeq ($(ECO),1)
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/5_4_eco.rpt
 	cat $(BACKEND_REPORTS)/5_4_eco.rpt
+else
+	$(BACKEND_ORFS) do-5_route
+endif
 
 # Metal fill and final reports
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb flow/scripts/final_rc.tcl
@@ -93,7 +103,7 @@ signoff: $(FINAL_GDS) $(ORFS_RESULTS)/1_2_yosys.v
 
 .PHONY: signoff-run own-scan-shift own-scan-shift-fault own-xcheck own-floorplan own-slvt own-macros
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff-full
+	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full
 
 # Scan shift through every chain of the final netlist, and the same with one chain cut
 own-scan-shift:
@@ -117,3 +127,10 @@ own-slvt:
 # No 256x128 view in the final netlist or the GDS
 own-macros:
 	$(PYTHON_EXE) scripts/macro_list.py --platform $(FLOW_HOME)/platforms/asap7 --netlist $(FINAL_V) --gds $(FINAL_GDS)
+
+# Layout picture of the final database, committed as runs/final.png
+.PHONY: final-image
+final-image: $(FINAL_ODB) flow/scripts/layout_image.tcl
+	IMAGE_WIDTH=900 IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(CURDIR)/runs/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/scripts/layout_image.tcl
+	test -s runs/final.png

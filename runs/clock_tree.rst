@@ -88,3 +88,7 @@ is no fill, GDS or sign-off run yet. The next run must balance the gated and
 free-running branches of core_clk before hold repair can converge: either a
 shallower tree under each clock gate or a delayed free-running branch, with
 care for the gate enables that come from ports.
+
+Correction: reading every clock pin afterwards showed that the registers
+behind the clock gates were not late; the SRAM clock pins hung on two branch
+nets were. See the record Back end: SRAM clocks, routing, ECO and sign-off.

@@ -4,7 +4,10 @@ Runs
 One row for each flow run that decided something. Timing is at the slow
 corner (SS, 0.63 V, 100 C) in mode ``func``, with the flow's placement
 parasitics and ideal clocks unless a row says otherwise. Hold is the worst hold
-slack. Area is standard cells plus macros from Liberty, at synthesis.
+slack. Area is standard cells plus macros: from Liberty at synthesis for runs
+B to G, from the database at the stage reached for runs H onward. From run M
+on, timing is the sign-off command's, on extracted parasitics, in both modes
+at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +92,43 @@ slack. Area is standard cells plus macros from Liberty, at synthesis.
      -
      - 12,905
      - clock_tree.rst
+   * - K
+     - c4e081d
+     - clock tree (a buffer for each SRAM)
+     - -11.1 (both corners)
+     - -11.1
+     - +13.1
+     -
+     -
+     - 12,775
+     - back_end.rst
+   * - L
+     - c4e081d
+     - global route, repaired
+     - -2.5
+     - -2.5
+     - -22.2 (FF)
+     - 0
+     -
+     - 12,917
+     - back_end.rst
+   * - M
+     - 7f199e6 (run J routed)
+     - GDS, sign-off run (extracted)
+     - -283.8
+     - -14,506
+     - -194.2 (FF)
+     - 0
+     - 6 (router), 0 (kit rules)
+     - 12,793
+     - back_end.rst
+   * - N
+     - c4e081d
+     - GDS, sign-off run (extracted); ECO trial stopped
+     - -23.5
+     - -24.5
+     - -20.6 (FF)
+     - 0
+     - 6 (router), 0 (kit rules)
+     - 12,804
+     - back_end.rst

@@ -3,10 +3,14 @@ include = "signoff/issue_unit.limits.toml"
 design = "design.json"
 patience = 4
 
+# Back-end work area (make's BACKEND); another is judged with -D backend=...
+[vars]
+backend = "build/backend"
+
 [files]
 synth = "build/flow/results/asap7/issue_unit/base/1_2_yosys.v"
-odb = "build/backend/results/asap7/issue_unit/base/6_final.odb"
-gds = "build/backend/results/asap7/issue_unit/base/6_final.gds"
+odb = "$backend/results/asap7/issue_unit/base/6_final.odb"
+gds = "$backend/results/asap7/issue_unit/base/6_final.gds"
 
 # Macros: the kit ships no model for the 128x64, and its 64x21 model ORs writes
 [[macro]]
@@ -36,7 +40,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_port.core_request", "u_config_port.core_ack", "u_core_reset.u_sync.second_stage"]
+from = ["u_config_port.core_request", "u_config_port.core_ack", "u_core_reset.u_sync.data_out"]
 reason = "register-port request and acknowledge, and the core reset flag, cross as levels"
 
 [[crossing]]

@@ -23,10 +23,12 @@ set_propagated_clock [all_clocks]
 proc extract_corners {tag} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_${tag}.spef
-  write_spef $spef
+  write_spef $::env(RESULTS_DIR)/eco_${tag}.spef
+  read_corners $tag
+}
+proc read_corners {tag} {
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_${tag}.spef
   }
 }
 
@@ -37,6 +39,7 @@ proc timing_summary {report tag} {
         [sta::worst_slack -scene $corner $side] [sta::total_negative_slack -scene $corner $side]]
       puts $line
       puts $report $line
+      flush $report
     }
   }
 }
@@ -69,14 +72,29 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # Repair
+# The resizer rebuilds a changed net's parasitics from the placement estimate: rebuilding them from global
+# routes fails on a routed database (RSZ-0074), so there is no rebuffering. Every unchanged net keeps its
+# extracted parasitics.
+# The global router must hold routes for its callbacks on every resize (a crash otherwise).
 set before [net_signature $block]
 remove_fillers
-global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+global_route -congestion_iterations 30
+estimate_parasitics -placement
+read_corners before
+# Setup by sizing, threshold and pin swaps; hold by delay buffers at the loads. On the routed database of
+# run M, setup repair stopped after 190 moves on RSZ-0074 all the same; such a stop is written to the report
+# and the hold repair goes on.
+if {$setup_before < 0} {
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose} message]} {
+    puts $report "setup repair stopped: $message"
+  }
+}
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every changed net are removed, so that the routers take them again
+# Wires of every changed net are removed, all nets get fresh guides, and the detailed router takes the nets
+# without wires
 set after [net_signature $block]
 set changed 0
 dict for {name pins} $after {
@@ -87,7 +105,8 @@ dict for {name pins} $after {
   incr changed
 }
 puts $report "nets routed again: $changed of [dict size $after]"
-global_route -end_incremental
+flush $report
+global_route -congestion_iterations 30
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and supplies

@@ -1,5 +1,5 @@
 # Layout picture of a database
-#   IMAGE_ODB=... IMAGE_PNG=... QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl
+#   IMAGE_ODB=... IMAGE_PNG=... [IMAGE_WIDTH=pixels, 1600] QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/layout_image.tcl
 # save_image needs the GUI's renderer, which gui::show starts without a display.
 
 read_db $::env(IMAGE_ODB)
@@ -18,5 +18,5 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(IMAGE_PNG)
+  save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] $::env(IMAGE_PNG)
 } false
