@@ -60,16 +60,19 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route.
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database (ECO=1): extraction at both corners, repair, and routing of the changed
-# nets. Its repair works (run N: setup -23.5 to +0.6 ps, hold -20.6 to +5.1 ps on the estimates of the changed
-# nets), but the router then reported 1.17 million markers in its first pass over the whole block and was
-# stopped; the changed nets' routing is still open. Without ECO=1 the routed database goes on unchanged.
+# Timing and electrical ECO on the routed database (ECO=1), in three sessions: extraction of the routed
+# wires (eco_extract.tcl), repair with the changed nets unrouted (eco.tcl, database 5_4_eco.odb), and detailed
+# route of those nets with fill (eco_route.tcl). Without ECO=1 the routed database goes on unchanged.
 ECO ?= 0
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+ECO_RUN = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+	ECO_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/5_4_eco.rpt ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco.spef
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl \
+	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 	$(BACKEND_ORFS) do-5_route.sdc
 ifeq ($(ECO),1)
-	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/5_4_eco.rpt
+	$(call ECO_RUN,eco_extract,5_4_eco_extract) ECO_IN=5_3_fillcell.odb
+	$(call ECO_RUN,eco,5_4_eco_repair) ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb
+	$(call ECO_RUN,eco_route,5_4_eco_route) ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb
 	cat $(BACKEND_REPORTS)/5_4_eco.rpt
 else
 	$(BACKEND_ORFS) do-5_route
@@ -82,6 +85,15 @@ $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb flow/scripts/fina
 # Stream out
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.odb
 	$(BACKEND_ORFS) do-gds
+
+# Power grid trial on the final database: the grid rebuilt in each variant of flow/scripts/grid_trial.tcl and
+# the flow's static drop analysis on each, for comparison between variants (GRID_VARIANTS picks some)
+GRID_VARIANTS ?= stock m7m8_10 m7m8m9_10 m56_2p7
+.PHONY: grid-trial
+grid-trial: $(BACKEND_RESULTS)/6_final.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grid_trial.tcl RUN_LOG_NAME_STEM=grid_trial \
+	  GRID_ODB=6_final.odb GRID_VARIANTS="$(GRID_VARIANTS)" GRID_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/grid_trial.rpt
+	cat $(BACKEND_REPORTS)/grid_trial.rpt
 
 # Timing views of the block, one session a corner
 views: $(BACKEND_RESULTS)/6_final.gds

@@ -1,14 +1,31 @@
-# Timing ECO on the routed database
-# Run by the flow's 'run' step after detailed routing and fill:
-#   ECO_IN (routed database, in RESULTS_DIR), ECO_OUT (database to write), ECO_REPORT (report file).
-# The routed design is extracted at both corners, repaired in place, and only the nets whose pins were added,
-# removed or moved are routed again; every other wire stays as routed. Fillers are removed and placed again.
+# Timing and electrical ECO on the routed database: repair
+# Second of the three ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl), run by the flow's 'run' step:
+#   ECO_IN (routed database, in RESULTS_DIR), ECO_SPEF (its extraction, from eco_extract.tcl),
+#   ECO_OUT (repaired database to write, with the changed nets unrouted), ECO_REPORT (report file).
+# The routed design is timed on its extraction and repaired in place. Cells that the repair did not add or
+# resize are locked while the new ones are legalized, so no routed cell moves. The wires of every net whose
+# pins were added, removed or moved are removed, and the incremental global route gives those nets new
+# guides; every other wire stays as routed. Fillers are removed here and placed again after routing.
+#
+# Extraction is never run in this session: OpenRCX reorders the wires of the database it extracts (on run N
+# the routed nets went from 3.77 million wire entries to 0.71 million), and the detailed router then found
+# over a million markers in the untouched wires.
+#
+# The round:
+#   port buffers -> clock leaf buffers -> slew and capacitance repair -> setup repair -> hold repair
+#   -> legalization of the new and resized cells only -> wires of the changed nets removed
+#   -> incremental global route of those nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
+proc note {line} {
+  puts $line
+  puts $::report $line
+  flush $::report
+}
 
 # Constraints as in every flow stage after the tree: the scan controls free, so shift paths are repaired too
 set ::clock_tree_built 1
@@ -19,29 +36,22 @@ cd $here
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-# Extraction at each corner, from the routed wires
-proc extract_corners {tag} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_${tag}.spef
-  read_corners $tag
-}
-proc read_corners {tag} {
+# The extraction of the routed wires, read for each corner
+proc read_corners {} {
   foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_${tag}.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
 
-proc timing_summary {report tag} {
+proc timing_summary {tag} {
   foreach corner [sta::scenes] {
     foreach {check side} {setup -max hold -min} {
-      set line [format "%s %s %s wns %.1f tns %.1f" $tag $corner $check \
+      note [format "%s %s %s wns %.1f tns %.1f" $tag $corner $check \
         [sta::worst_slack -scene $corner $side] [sta::total_negative_slack -scene $corner $side]]
-      puts $line
-      puts $report $line
-      flush $report
     }
   }
+  note [format "%s max_slew_violations %d max_cap_violations %d" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Each net's pins and their positions
@@ -54,47 +64,164 @@ proc net_signature {block} {
       set inst [$term getInst]
       lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
+    foreach term [$net getBTerms] {
+      lappend pins "port:[$term getName]"
+    }
     dict set signature [$net getName] [lsort $pins]
   }
   return $signature
 }
 
-extract_corners before
-timing_summary $report before
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts $report "no violation: nothing changed"
-  close $report
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
-  exit
+# Each instance's cell
+proc inst_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
 
-# Repair
-# The resizer rebuilds a changed net's parasitics from the placement estimate: rebuilding them from global
-# routes fails on a routed database (RSZ-0074), so there is no rebuffering. Every unchanged net keeps its
-# extracted parasitics.
-# The global router must hold routes for its callbacks on every resize (a crash otherwise).
-set before [net_signature $block]
-remove_fillers
-global_route -congestion_iterations 30
-estimate_parasitics -placement
-read_corners before
-# Setup by sizing, threshold and pin swaps; hold by delay buffers at the loads. On the routed database of
-# run M, setup repair stopped after 190 moves on RSZ-0074 all the same; such a stop is written to the report
-# and the hold repair goes on.
-if {$setup_before < 0} {
-  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose} message]} {
-    puts $report "setup repair stopped: $message"
+# Legalize only the new and resized cells: every other cell is locked where it was routed
+proc legalize_new_cells {block masters_before} {
+  set locked {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr moved
+    }
+  }
+  note "cells added or resized: $moved; locked around legalization: [llength $locked]"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
+
+read_corners
+timing_summary before
+
+set before [net_signature $block]
+set masters_before [inst_masters $block]
+
+remove_fillers
+# The global router keeps the routed design's guides and reroutes only the nets marked changed
+global_route -start_incremental
+
+# Port buffers: a port whose net reaches a register pin directly gets a buffer beside the port, so that the
+# port sees one known input load or drive
+proc is_register {master} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]
+}
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$buffer_master eq "NULL"} { error "ECO: no BUFx2_ASAP7_75t_L in the libraries" }
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set direct 0
+  foreach term [$net getITerms] {
+    if {[is_register [[$term getInst] getMaster]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set name [$bterm getName]
+  set clean [regsub -all {[^A-Za-z0-9_]} $name _]
+  set new_net [odb::dbNet_create $block "port_net_$clean"]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$clean"]
+  $bterm disconnect
+  $bterm connect $new_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    # port -> buffer -> old net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    # old net -> buffer -> port
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  note "port buffer $name: [$buffer getName]"
+  incr port_buffers
+}
+note "port buffers added: $port_buffers"
+
+# Clock leaves: a register whose clock pin's slew is over CLOCK_PIN_SLEW (ps, the worst of the loaded
+# corners) sits at the far end of a long leaf wire. The far registers of each such leaf get a clock buffer of
+# their own at their centroid, so the leaf wire drives one buffer input instead of their pins.
+set clock_pin_slew [expr {[info exists ::env(ECO_CLOCK_PIN_SLEW)] ? $::env(ECO_CLOCK_PIN_SLEW) : 60}]
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+if {$clock_master eq "NULL"} { error "ECO: no BUFx12_ASAP7_75t_L in the libraries" }
+set far_sinks {}
+foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_pin_slew} continue
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL"} continue
+  if {![is_register [[$term getInst] getMaster]]} continue
+  dict lappend far_sinks [[$term getNet] getName] $term
+}
+set clock_buffers 0
+dict for {net_name terms} $far_sinks {
+  set net [$block findNet $net_name]
+  set x 0
+  set y 0
+  foreach term $terms {
+    set box [[$term getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $terms]}]
+  set y [expr {$y / [llength $terms]}]
+  set new_net [odb::dbNet_create $block "${net_name}_far"]
+  $new_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $clock_master "${net_name}_far_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach term $terms {
+    $term disconnect
+    $term connect $new_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  note "clock leaf $net_name: [llength $terms] far registers moved to [$buffer getName]"
+  incr clock_buffers
+}
+note "clock buffers added: $clock_buffers"
+global_connect
+legalize_new_cells $block $masters_before
+
+# The resizer prices the nets it changes, and the new nets above, by the placement estimate; every other net
+# keeps its extracted parasitics. Rebuilding a changed net from global routes fails on a routed database
+# (RSZ-0074).
+estimate_parasitics -placement
+read_corners
+
+# Slew and capacitance, with the margins the flow's own repair keeps
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Setup by sizing, threshold and pin swaps, never by new buffers; no buffer is removed (port buffers stay)
+if {[sta::worst_slack -max] < 0} {
+  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose} message]} {
+    note "setup repair stopped: $message"
+  }
+}
+# Hold by delay buffers at the loads, with 10 ps kept for the top's own extraction
+repair_timing -hold -hold_margin 10 -verbose
+
+legalize_new_cells $block $masters_before
 check_placement -verbose
 
-# Wires of every changed net are removed, all nets get fresh guides, and the detailed router takes the nets
-# without wires
+# Wires of every changed net are removed; the incremental global route gives those nets new guides, and the
+# detailed router routes the nets without wires
 set after [net_signature $block]
 set changed 0
 dict for {name pins} $after {
@@ -104,17 +231,8 @@ dict for {name pins} $after {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
 }
-puts $report "nets routed again: $changed of [dict size $after]"
-flush $report
-global_route -congestion_iterations 30
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_corners after
-timing_summary $report after
+note "nets routed again: $changed of [dict size $after]"
+global_route -end_incremental -congestion_iterations 30
+timing_summary repaired
 close $report
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

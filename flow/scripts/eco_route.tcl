@@ -1,0 +1,52 @@
+# Timing and electrical ECO on the routed database: detailed route of the changed nets
+# Last of the three ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl), run by the flow's 'run' step:
+#   ECO_IN (repaired database from eco.tcl, in RESULTS_DIR), ECO_OUT (database to write),
+#   ECO_REPORT (report file, appended to).
+# The detailed router routes the nets that eco.tcl left without wires, within their new guides, and keeps
+# every other wire; fillers go back in the gaps. The written database is then extracted and timed (the
+# extraction reorders wires in memory only, after the database is written).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_route.sdc
+
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+set report [open $::env(ECO_REPORT) a]
+puts $report "nets without wires before detailed route: $unrouted"
+flush $report
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+
+# Extracted timing of the written database, both corners, with the scan controls free as in the repair
+set ::clock_tree_built 1
+set here [pwd]
+cd [file dirname [file dirname $::env(BACKEND_SDC)]]
+source $::env(BACKEND_SDC)
+cd $here
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
+foreach corner [sta::scenes] {
+  foreach {check side} {setup -max hold -min} {
+    puts $report [format "routed %s %s wns %.1f tns %.1f" $corner $check \
+      [sta::worst_slack -scene $corner $side] [sta::total_negative_slack -scene $corner $side]]
+  }
+}
+puts $report [format "routed max_slew_violations %d max_cap_violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+close $report
