@@ -95,12 +95,21 @@ grid-trial: $(BACKEND_RESULTS)/6_final.odb
 	  GRID_ODB=6_final.odb GRID_VARIANTS="$(GRID_VARIANTS)" GRID_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/grid_trial.rpt
 	cat $(BACKEND_REPORTS)/grid_trial.rpt
 
-# Timing views of the block, one session a corner
-views: $(BACKEND_RESULTS)/6_final.gds
+# Hand-off views: the LEF abstract, and a Liberty timing view for each corner in a session of its own
+# (flow/scripts/views.tcl); with GDS, netlist, SPEF and SDC they are copied to build/views
+VIEWS := build/views
+views: $(BACKEND_RESULTS)/6_final.gds flow/scripts/views.tcl
 	$(BACKEND_ORFS) do-generate_abstract CORNERS=slow
-	cp $(BACKEND_RESULTS)/issue_unit.lib $(BACKEND_RESULTS)/issue_unit_slow.lib
-	$(BACKEND_ORFS) do-generate_abstract CORNERS=fast
-	cp $(BACKEND_RESULTS)/issue_unit.lib $(BACKEND_RESULTS)/issue_unit_fast.lib
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_CORNER=slow
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
+	mkdir -p $(VIEWS)
+	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS)/issue_unit.gds
+	cp $(BACKEND_RESULTS)/issue_unit.lef $(VIEWS)/issue_unit.lef
+	cp $(BACKEND_RESULTS)/issue_unit_slow.lib $(BACKEND_RESULTS)/issue_unit_fast.lib $(VIEWS)/
+	cp $(BACKEND_RESULTS)/6_final.v $(VIEWS)/issue_unit.v
+	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS)/issue_unit.spef
+	cp constraints/issue_unit.sdc constraints/issue_unit_common.sdc constraints/issue_unit_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # Sign-off: the sign-off command on the final layout (both modes, both corners, extracted parasitics), then
 # the project's own checks on the final netlist and layout. Every step runs even after a failure, and the
