@@ -60,21 +60,28 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route.
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing and electrical ECO on the routed database (ECO=1), in three sessions: extraction of the routed
-# wires (eco_extract.tcl), repair with the changed nets unrouted (eco.tcl, database 5_4_eco.odb), and detailed
-# route of those nets with fill (eco_route.tcl). Without ECO=1 the routed database goes on unchanged.
-ECO ?= 0
+# Timing and electrical ECO on the routed database (ECO=1, the default), in three sessions, each saving its
+# result: extraction of the routed wires (eco_extract.tcl, 5_4_eco.spef), repair with the changed nets left
+# unrouted (eco.tcl, 5_4_eco.odb), and detailed route of those nets with fill (eco_route.tcl, 5_route.odb).
+# With ECO=0 the routed database goes on unchanged.
+ECO ?= 1
 ECO_RUN = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
 	ECO_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/5_4_eco.rpt ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco.spef
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl \
-	  flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+
+$(BACKEND_RESULTS)/5_4_eco.spef: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/scripts/eco_extract.tcl
 	$(BACKEND_ORFS) do-5_route.sdc
-ifeq ($(ECO),1)
 	$(call ECO_RUN,eco_extract,5_4_eco_extract) ECO_IN=5_3_fillcell.odb
+
+$(BACKEND_RESULTS)/5_4_eco.odb: $(BACKEND_RESULTS)/5_4_eco.spef flow/scripts/eco.tcl
 	$(call ECO_RUN,eco,5_4_eco_repair) ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb
+
+ifeq ($(ECO),1)
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco.odb flow/scripts/eco_route.tcl
 	$(call ECO_RUN,eco_route,5_4_eco_route) ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb
 	cat $(BACKEND_REPORTS)/5_4_eco.rpt
 else
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
+	$(BACKEND_ORFS) do-5_route.sdc
 	$(BACKEND_ORFS) do-5_route
 endif
 

@@ -19,7 +19,9 @@ set report [open $::env(ECO_REPORT) a]
 puts $report "nets without wires before detailed route: $unrouted"
 flush $report
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# 30 passes: on run N the full route reached its 6 markers, which lie between an SRAM pin and the SRAM below
+# it and no routing can remove, by the 6th pass and spent passes 7 to 64 (about 25 minutes) on them
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
