@@ -62,7 +62,8 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 
 # Timing and electrical ECO on the routed database (ECO=1, the default), in three sessions, each saving its
 # result: extraction of the routed wires (eco_extract.tcl, 5_4_eco.spef), repair with the changed nets left
-# unrouted (eco.tcl, 5_4_eco.odb), and detailed route of those nets with fill (eco_route.tcl, 5_route.odb).
+# unrouted and given new guides (eco.tcl, 5_4_eco.odb), and detailed route of every net within its guides,
+# with fill (eco_route.tcl, 5_route.odb).
 # With ECO=0 the routed database goes on unchanged.
 ECO ?= 1
 ECO_RUN = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
@@ -130,8 +131,12 @@ signoff: $(FINAL_GDS) $(ORFS_RESULTS)/1_2_yosys.v
 	scripts/ci.sh signoff-run own-scan-shift own-scan-shift-fault own-xcheck own-floorplan own-slvt own-macros
 
 .PHONY: signoff-run own-scan-shift own-scan-shift-fault own-xcheck own-floorplan own-slvt own-macros
+# The step passes only on SIGNOFF PASS: the command itself also ends with status 0 on SIGNOFF OPEN, when every
+# failing item stands in signoff/pending.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full
+	signoff run $(SIGNOFF_CONFIG) -D backend=$(BACKEND) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full \
+	  | tee build/signoff-full.log
+	grep -q "^SIGNOFF PASS" build/signoff-full.log
 
 # Scan shift through every chain of the final netlist, and the same with one chain cut
 own-scan-shift:

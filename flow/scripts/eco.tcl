@@ -1,11 +1,12 @@
 # Timing and electrical ECO on the routed database: repair
 # Second of the three ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl), run by the flow's 'run' step:
 #   ECO_IN (routed database, in RESULTS_DIR), ECO_SPEF (its extraction, from eco_extract.tcl),
-#   ECO_OUT (repaired database to write, with the changed nets unrouted), ECO_REPORT (report file).
+#   ECO_OUT (repaired database to write), ECO_REPORT (report file).
 # The routed design is timed on its extraction and repaired in place. Cells that the repair did not add or
 # resize are locked while the new ones are legalized, so no routed cell moves. The wires of every net whose
 # pins were added, removed or moved are removed, and the incremental global route gives those nets new
-# guides; every other wire stays as routed. Fillers are removed here and placed again after routing.
+# guides; the other nets keep the guides of the original global route. eco_route.tcl then routes every net
+# again within these guides. Fillers are removed here and placed again after routing.
 #
 # Extraction is never run in this session: OpenRCX reorders the wires of the database it extracts (on run N
 # the routed nets went from 3.77 million wire entries to 0.71 million), and the detailed router then found

@@ -1,22 +1,32 @@
-# Timing and electrical ECO on the routed database: detailed route of the changed nets
+# Timing and electrical ECO on the routed database: detailed route
 # Last of the three ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl), run by the flow's 'run' step:
 #   ECO_IN (repaired database from eco.tcl, in RESULTS_DIR), ECO_OUT (database to write),
 #   ECO_REPORT (report file, appended to).
-# The detailed router routes the nets that eco.tcl left without wires, within their new guides, and keeps
-# every other wire; fillers go back in the gaps. The written database is then extracted and timed (the
-# extraction reorders wires in memory only, after the database is written).
+# Every signal wire is removed and the detailed router routes all nets again within their guides: the
+# original global route's for the unchanged nets, the incremental global route's for the changed ones. On
+# run N's repaired database, routing only the changed nets beside the kept wires stopped in the router's
+# third pass on DRT-1231 (a pin of an untouched net, u_header_buffer.u_output.out_data[16]/SI, without an
+# access point once the new cells stood beside it). Fillers go back in the gaps. The written database is
+# then extracted and timed (the extraction reorders wires in memory only, after the database is written).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
 
 set block [ord::get_db_block]
 set unrouted 0
+set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr removed
 }
 set report [open $::env(ECO_REPORT) a]
-puts $report "nets without wires before detailed route: $unrouted"
+puts $report "nets left unrouted by the repair: $unrouted; wires removed from the other nets: $removed"
 flush $report
 
 # 30 passes: on run N the full route reached its 6 markers, which lie between an SRAM pin and the SRAM below
