@@ -3,9 +3,14 @@ Integration notes
 
 These notes are for the owner of the NIC top level, who places 24 copies of
 the issue unit. The ports and registers are specified in the interface
-document (Issue unit interface). The views that ``make views`` writes are the
-GDS, the LEF abstract, Liberty timing views, the final netlist, the SPEF and
-the SDC of each mode.
+document (Issue unit interface). ``make views`` writes the hand-off views to
+build/views: the GDS, the LEF abstract, a Liberty timing view for the slow and
+for the fast corner, the final netlist, the SPEF and the SDC of each mode.
+Each Liberty view is written in a session with its corner alone loaded (with
+both loaded, the fast view would take the slow clock-to-output and hide hold
+misses at the top), with ideal input transitions in place of the SDC's
+driving cell (which would otherwise be counted into every arc), and with
+``scan_en`` and ``test_mode`` at 0.
 
 Resets
 ------
@@ -31,11 +36,11 @@ other. The register-port crossing assumes that ``cfg_clk`` is at least four
 times slower than ``core_clk``. In scan shift both clocks run at 100 MHz.
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
-The mean ``core_clk`` insertion delay from the pin to the registers is
-333 ps at SS, 253 ps at TT and 208 ps at FF, with 108 ps of skew at SS (sign-off
-run of run N, extracted). Each SRAM is clocked from its own buffer beside a
-register leaf, with the registers around it. The top's tree should balance
-the block's clock pin against these figures.
+The mean ``core_clk`` insertion delay from the pin to the port registers is
+332.9 ps at SS, 253.0 ps at TT and 207.9 ps at FF, with a clock skew figure of 120.5 ps
+(sign-off command on run P's final layout, extracted). Each SRAM is clocked
+from its own buffer beside a register leaf, with the registers around it. The
+top's tree should balance the block's clock pin against these figures.
 
 Floorplan and pins
 ------------------

@@ -254,3 +254,173 @@ of wire, 68.9 mW, core_clk latency 333 ps and skew 108 ps at SS.
 
 The layout picture runs/final.png is written by ``flow/scripts/layout_image.tcl``
 from this run's 6_final.odb (IMAGE_WIDTH=900).
+
+Why the ECO's router found a million markers
+--------------------------------------------
+
+The ECO trial of run N extracted the routed database in the same session as
+its repair and routing. OpenRCX reorders the wires of the database it
+extracts: on run N's 5_3_fillcell.odb the routed nets went from 3,772,518
+wire entries (``dbWire count``) to 707,147 after ``extract_parasitics``. A
+detailed route of the unchanged database reported 201 markers at 30% of its
+first pass; with the extraction and 24 changed nets, 1,199,854. The ECO now
+runs in three sessions: ``eco_extract.tcl`` extracts and writes only the
+SPEF, ``eco.tcl`` repairs on that SPEF and writes the repaired database with
+the changed nets unrouted (5_4_eco.odb), and ``eco_route.tcl`` routes those
+nets, fills and writes 5_route.odb, extracting only after the write.
+
+Power grid trial on run N
+-------------------------
+
+``make grid-trial`` (``flow/scripts/grid_trial.tcl``) rebuilt run N's power
+grid in each variant and ran the flow's static drop analysis, with the tool's
+default activity, the SRAM power of the specification and the slow corner
+(0.63 V) loaded; the signal wires stay in the database and are ignored. The
+figures compare variants with one another; the sign-off command read 3.40%
+(VDD) and 3.06% (VSS) on the stock grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant (strap pitch, um)
+     - VDD drop
+     - VSS drop
+   * - stock: M5, M6 5.4; M7, M8, M9 21.6
+     - 4.00%
+     - 4.30%
+   * - M7 and M8 at 10.8
+     - 3.55%
+     - 2.88%
+   * - M7, M8 and M9 at 10.8
+     - 3.55%
+     - 2.88%
+   * - M5 and M6 at 2.7, M7 and M8 at 10.8
+     - 1.02%
+     - 1.20%
+
+The drop lies in the M5 and M6 straps, not in the upper layers or the
+supply pins: more M9 straps changed nothing, and halving the M5 and M6 pitch
+cut it by three quarters. A variant with M5 and M6 straps of its own in the
+SRAM grid left SRAM supply pins unconnected (PSM-0069) and was dropped. The
+grid change needs a new floorplan run and is not in the layout yet.
+
+Run O: make signoff from a clean checkout
+-----------------------------------------
+
+A fresh clone of commit c8aad3a, with an empty build/, ran ``make signoff``
+in one go (8 threads; 2 h 53 min): synthesis 1 min 42 s, global placement
+6 min 51 s, clock tree 3 min, global route with repair 30 min, detailed route
+1 h 40 min, final report 3 min, the sign-off command 1,177 s and the own
+checks 5.6 min. It reached GDS and a complete sign-off report in both modes,
+and reproduced run N to the figure: every slack, count and figure of the
+sign-off run equals run N's (setup -23.5 ps at SS in func on 2 endpoints,
+hold -20.6 ps at FF in func and shift on 14, the same electrical, clock,
+drop and router misses; 65,723 cells, 8,408.6 um2 of cells, 620,340 um of
+wire, 68.9 mW). The verdict was SIGNOFF OPEN (not signed off): 23 checks
+passed, and routing, ir, slack, clocks and electrical were open on items that
+stand in signoff/pending. lock was not applicable in that checkout (the
+command found no lock to compare beside it); antenna was not applicable (the
+kit has no antenna rules). The own checks all passed. At that commit the
+make step for the command counted its exit status 0 as a pass; from commit
+f9dd837 it passes only on SIGNOFF PASS. Excerpt:
+``runs/excerpts/run_O_signoff.txt``.
+
+Run P: the ECO on run O's routed database
+-----------------------------------------
+
+In run O's tree, brought to commit f9dd837, ``make signoff`` rebuilt from the
+routed database (5_3_fillcell.odb) with the ECO stage, fill, the final report
+and GDS; the stages before it had the same inputs and were not rerun. Its
+sign-off step was stopped as it started. The sign-off command was run on the
+new layout for slack, clocks and electrical alone (build/signoff-pre), the
+pending rows were brought to its figures (commit dfdfb9f), and ``make signoff
+SIGNOFF_FLAGS=--record`` then ran the full sign-off and the own checks on the
+same layout. The ECO's report (5_4_eco.rpt; own extraction, both modes merged with
+``scan_en`` and ``test_mode`` free, so hold at SS reads worse than either mode
+alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extraction of run O's routed wires
+     - setup -23.5 ps (SS), hold -19.8 ps (SS) and -20.6 ps (FF); 76 slew and
+       1 capacitance violations
+   * - port buffers
+     - 5: scan_in[1], scan_in[8], scan_out[1], scan_out[3], scan_out[4]
+   * - clock leaf buffers (registers with a clock-pin slew over 60 ps)
+     - 7 BUFx12, taking 91 registers off 7 leaves: 84 of them behind the
+       header output gates, and ``u_mask_table.read_bank``
+   * - slew and capacitance repair
+     - 35 buffers, 4 resized; 5 slew violations left on estimates
+   * - setup and hold repair
+     - 1 cell resized; 355 hold buffers (hold margin 10 ps)
+   * - legalization
+     - 558 new or resized cells moved, 65,718 locked; 1,119 nets changed
+   * - estimates after repair
+     - setup +7.5 ps (SS), hold +12.5 ps (SS) and +10.0 ps (FF)
+   * - detailed route of every net within its guides (at most 30 passes)
+     - 32,255 markers after the first pass, then 7,003, 5,978, 260, 16, 7, 7
+       and 6 from the 8th pass on (9 once), in 1 h 19 min
+   * - own extraction of the routed result
+     - setup -10.3 ps (SS, TNS -25.7 ps), hold +13.0 ps (SS) and -1.3 ps
+       (FF, modes merged); 8 slew violations
+
+Routing only the changed nets beside the kept wires had been tried first on
+run N's identical database and stopped in the router's third pass on
+DRT-1231 (``u_header_buffer.u_output.out_data[16]/SI``, a pin of an untouched
+net, without an access point beside the new cells); the full route within the
+guides took 1 h 19 min. It moved the parasitics of paths that the repair had
+not touched, and setup at SS came out 17.8 ps below the repair's estimate.
+
+The sign-off command on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func SS
+     - -10.3
+     - +15.4
+   * - func TT
+     - +166.6
+     - +10.3
+   * - func FF
+     - +239.9
+     - +4.9
+   * - shift SS
+     - +260.1
+     - +15.4
+   * - shift TT
+     - +492.7
+     - +10.3
+   * - shift FF
+     - +621.5
+     - +4.9
+
+Setup misses on 4 endpoints at SS in func (TNS -25.7 ps; worst
+``u_issue_register.execute_fields[77]`` to
+``u_metadata.gen_select[1].value[31]``). Other misses: 8 pins over the slew
+limit at SS (worst 353.6 ps; TT and FF pass), 29 port registers more than
+57.1 ps from the mean clock arrival at SS (worst
+``u_header_buffer.u_output.out_data[463]``, 68.0 ps) and 19 at TT (59.0 ps;
+FF passes at 53.0 ps), static drop 3.40% on VDD and 3.06% on VSS, the same 6
+router markers between stacked SRAMs, and a netlist fault from the ECO
+itself: ``structure`` failed on two undriven inputs
+(``port_buffer_scan_in_1_/A``, ``port_buffer_scan_in_8_/A``) and two nets
+with two drivers (``scan_in[1]``, ``scan_in[8]``). The ECO had moved each
+input port onto a new net and left the loads on the net that bears the
+port's name, and the netlist writes a port and the net of its name as one
+wire. The layout itself is connected as meant (LVS passed); eco.tcl now moves
+the loads instead, which has not yet been routed. Against run O, hold
+(+4.9 ps at FF), capacitance, the five port buffers and clock-pin slew
+(45.0 ps at TT, 0 of 6,289 pins over 60 ps) now pass. The verdict was
+SIGNOFF FAIL (21 checks passed), on structure alone; the own checks all
+passed. Figures (recorded in runs/signoff.csv): 66,276 placed cells,
+8,466.4 um2 of cells, 620,127 um of wire, 68.9 mW, core_clk latency 332.9 ps
+at SS. Excerpts: ``runs/excerpts/run_P_eco.txt`` and
+``runs/excerpts/run_P_signoff.txt``; the layout picture runs/final.png is this
+run's 6_final.odb (``make final-image``).

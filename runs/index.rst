@@ -132,3 +132,23 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      - 6 (router), 0 (kit rules)
      - 12,804
      - back_end.rst
+   * - O
+     - c8aad3a (clean checkout)
+     - make signoff in one go: GDS, sign-off run (extracted)
+     - -23.5
+     - -24.5
+     - -20.6 (FF)
+     - 0
+     - 6 (router), 0 (kit rules)
+     - 12,804
+     - back_end.rst
+   * - P
+     - f9dd837 and dfdfb9f (run O's tree)
+     - ECO on run O's routed database, GDS, sign-off run (extracted)
+     - -10.3
+     - -25.7
+     - +4.9 (FF)
+     - 0
+     - 6 (router), 0 (kit rules)
+     - 12,862
+     - back_end.rst
