@@ -135,14 +135,20 @@ foreach bterm [$block getBTerms] {
   set clean [regsub -all {[^A-Za-z0-9_]} $name _]
   set new_net [odb::dbNet_create $block "port_net_$clean"]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$clean"]
-  $bterm disconnect
-  $bterm connect $new_net
   if {[$bterm getIoType] eq "INPUT"} {
-    # port -> buffer -> old net
-    [$buffer findITerm A] connect $new_net
-    [$buffer findITerm Y] connect $net
+    # port -> buffer -> loads: the port keeps its net (which may carry the port's name, and the netlist
+    # writes a port and a net of one name as one wire), and the loads move to the new net. Run P moved the
+    # port instead, and its netlist drove scan_in[1] and scan_in[8] from both the port and the buffer.
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
   } else {
-    # old net -> buffer -> port
+    # driver -> buffer -> port
+    $bterm disconnect
+    $bterm connect $new_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
   }
