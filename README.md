@@ -85,6 +85,9 @@ Open, beyond the misses above:
   1.02%), and the stacked SRAMs need a gap between them (the plan gives them
   a halo; they abut, and the lowest pin of each upper SRAM lies 48 nm from
   the SRAM below). Both need a new floorplan run, which has not been made.
+- `make views` has been run on run N's layout (the fast view's clock-to-output
+  at hdr_out_data[0] is 265.6 ps against 448.6 ps in the slow one), not yet on
+  run P's.
 - The locked limits give 100,000 cells where the requirements say about
   50,000 (pending row limits_cells).
 
