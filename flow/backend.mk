@@ -79,7 +79,8 @@ $(BACKEND_RESULTS)/5_4_eco.spef: $(BACKEND_RESULTS)/5_3_fillcell.odb flow/script
 	$(BACKEND_ORFS) do-5_route.sdc
 	$(call ECO_RUN,eco_extract,5_4_eco_extract) ECO_IN=5_3_fillcell.odb ECO_SPEF=$(CURDIR)/$@
 
-$(BACKEND_RESULTS)/5_4_eco.odb: $(BACKEND_RESULTS)/5_4_eco.spef flow/scripts/eco.tcl
+$(BACKEND_RESULTS)/5_4_eco.odb: $(BACKEND_RESULTS)/5_4_eco.spef flow/scripts/eco.tcl flow/scripts/port_skew_lib.tcl \
+	  flow/scripts/spef_drop_nets.py
 	$(call ECO_RUN,eco,5_4_eco_repair) ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb ECO_SPEF=$(CURDIR)/$<
 
 ifeq ($(ECO),1)
@@ -167,3 +168,16 @@ final-image: $(FINAL_ODB) flow/scripts/layout_image.tcl
 risk-paths: $(BACKEND_RESULTS)/6_final.odb flow/scripts/risk_paths.tcl
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/risk_paths.tcl RUN_LOG_NAME_STEM=risk_paths \
 	  RISK_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/risk_paths.rpt
+
+# Clock arrival of the port registers against the mean, on any stage's database (report, not a check), e.g.
+#   make port-skew PORT_SKEW_STAGE=4_cts            (parasitics estimated from placement)
+#   make port-skew PORT_SKEW_STAGE=6_final PORT_SKEW_SPEF=6_final.spef
+.PHONY: port-skew
+PORT_SKEW_STAGE ?= 6_final
+PORT_SKEW_SPEF ?=
+PORT_SKEW_SDC ?= $(PORT_SKEW_STAGE).sdc
+port-skew:
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew_$(PORT_SKEW_STAGE) \
+	  PORT_SKEW_DB=$(PORT_SKEW_STAGE).odb PORT_SKEW_SDC=$(PORT_SKEW_SDC) \
+	  PORT_SKEW_SPEF=$(if $(PORT_SKEW_SPEF),$(abspath $(BACKEND_RESULTS))/$(PORT_SKEW_SPEF)) \
+	  PORT_SKEW_REPORT=$(CURDIR)/$(BACKEND_REPORTS)/port_skew_$(PORT_SKEW_STAGE).rpt

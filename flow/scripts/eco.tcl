@@ -13,7 +13,7 @@
 # over a million markers in the untouched wires.
 #
 # The round:
-#   port buffers -> clock leaf buffers -> slew and capacitance repair -> setup repair -> hold repair
+#   port registers' clock balance -> port buffers -> clock leaf buffers -> slew and capacitance repair -> setup repair -> hold repair
 #   -> legalization of the new and resized cells only -> wires of the changed nets removed
 #   -> incremental global route of those nets
 
@@ -21,6 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
 
 set block [ord::get_db_block]
+set ::eco_scripts [file dirname [file normalize [info script]]]
 set report [open $::env(ECO_REPORT) w]
 proc note {line} {
   puts $line
@@ -37,11 +38,32 @@ cd $here
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-# The extraction of the routed wires, read for each corner
-proc read_corners {} {
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(ECO_SPEF)
+# The extraction of the routed wires, read for each corner. Nets named in changed are left out of it (by
+# spef_drop_nets.py), so they keep the placement estimate instead of parasitics that no longer fit their
+# pins.
+proc read_corners {{changed {}}} {
+  set spef $::env(ECO_SPEF)
+  if {[llength $changed]} {
+    set names [file join $::env(RESULTS_DIR) eco_changed_nets.txt]
+    set file [open $names w]
+    puts $file [join $changed \n]
+    close $file
+    set spef [file join $::env(RESULTS_DIR) eco_unchanged.spef]
+    note [exec python3 [file join $::eco_scripts spef_drop_nets.py] $::env(ECO_SPEF) $names $spef]
   }
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The extraction for the nets whose pins are as they were routed, the estimate for the others
+proc read_unchanged {} {
+  set after [net_signature $::block]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $::before $name] || [dict get $::before $name] ne $pins} { lappend changed $name }
+  }
+  read_corners $changed
 }
 
 proc timing_summary {tag} {
@@ -113,6 +135,16 @@ set masters_before [inst_masters $block]
 remove_fillers
 # The global router keeps the routed design's guides and reroutes only the nets marked changed
 global_route -start_incremental
+
+# Port registers' clock: a port register must lie within 5% of the period of the mean clock arrival of all
+# registers at every corner. The tree builder balances the header's gated subtrees coarsely: on run R the
+# header input stage's leaves came up to 70.5 ps early at SS and the header output's far leaf 64.2 ps late
+# (a 75 um branch wire). The leaves farthest from the mean get a delay stage or are hung one level up,
+# judged on the extraction (port_skew_lib.tcl), until every port register is predicted within
+# ECO_PORT_SKEW_TARGET ps (35, which leaves 22 ps below the limit for the reroute and the typical corner).
+source [file join $::eco_scripts port_skew_lib.tcl]
+set port_skew_target [expr {[info exists ::env(ECO_PORT_SKEW_TARGET)] ? $::env(ECO_PORT_SKEW_TARGET) : 35}]
+port_skew::balance $port_skew_target 50 read_unchanged note
 
 # Port buffers: a port whose net reaches a register pin directly gets a buffer beside the port, so that the
 # port sees one known input load or drive
@@ -209,7 +241,7 @@ legalize_new_cells $block $masters_before
 # keeps its extracted parasitics. Rebuilding a changed net from global routes fails on a routed database
 # (RSZ-0074).
 estimate_parasitics -placement
-read_corners
+read_unchanged
 
 # Slew and capacitance, 20% and 10% below the limits, as in the flow's global-route repair
 repair_design -slew_margin 20 -cap_margin 10 -verbose
