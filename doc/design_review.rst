@@ -155,7 +155,7 @@ last column names the testbench run or the flow run that covers it.
 Closure findings
 ----------------
 
-The first full pass (runs N to Q) found the faults below in the floorplan,
+The first full pass (runs N to S) found the faults below in the floorplan,
 the grid and the clock tree. Each was fixed in the flow's scripts, and the
 fix is covered by the check named in the last column.
 
@@ -206,9 +206,9 @@ fix is covered by the check named in the last column.
        (run P).
      - serious
      - Leaf clusters of at most 20 registers over 25 um.
-     - the sign-off command's port-skew check (run R), which still fails:
-       the header output's spread is smaller, but the header input stage
-       registers now arrive up to 70.5 ps early at SS (open)
+     - the sign-off command's port-skew check (run R), which still failed:
+       the header output's spread was smaller, but the header input stage
+       registers arrived up to 70.5 ps early at SS; closed with C7
    * - C6
      - Ports whose net reached a register directly had no buffer, and the
        far registers of long leaves saw clock-pin slews of up to 184 ps
@@ -217,3 +217,15 @@ fix is covered by the check named in the last column.
      - The ECO adds a buffer at each such port and a clock buffer for the
        far registers of each slow leaf.
      - the sign-off command's electrical and clocks checks (run R)
+   * - C7
+     - The header input stage's gated subtree came up to 70.5 ps before the
+       mean arrival at SS, and the header output's far leaf, 75 um from its
+       branch buffer, 64.2 ps after it (run R). The tree's placement
+       estimate showed neither.
+     - serious
+     - The ECO balances the port registers' leaves on the routed
+       database's extraction: delay stages on early leaves, the late leaf's
+       driver one level up, until every port register is predicted within
+       35 ps.
+     - the sign-off command's port-skew check (run S: 52.7 ps at SS, 39.2
+       at TT, 32.3 at FF)

@@ -44,45 +44,55 @@ Figures
      - SS
      - TT
      - FF
-   * - ``core_clk`` insertion delay, mean at the port registers (ps)
-     - 346.1
-     - 264.1
-     - 218.1
-   * - ``cfg_clk`` insertion delay, mean at the port registers (ps)
+   * - ``core_clk`` insertion delay, mean over its registers (ps)
+     - 346.2
+     - 263.9
+     - 217.7
+   * - ``core_clk`` port registers, farthest from that mean (ps, at most 57.1)
+     - 52.7
+     - 39.2
+     - 32.3
+   * - ``cfg_clk`` insertion delay, mean over its registers (ps)
      - 109.4
      - 84.4
      - 70.4
    * - Setup slack, func (ps)
-     - +8.4
-     - +153.1
-     - +228.4
+     - +4.7
+     - +154.3
+     - +226.1
+   * - Setup slack, shift (ps)
+     - +242.2
+     - +446.7
+     - +552.2
    * - Hold slack, func and shift (ps)
-     - +33.5
-     - +25.6
-     - +14.5
+     - +31.5
+     - +22.8
+     - +12.4
 
-All figures are from run R (flow at commit 68f2ac8), by the sign-off command
+All figures are from run S (flow at commit 356d01d), by the sign-off command
 on the final layout with extracted parasitics and 5% OCV. Paths through the
-SRAMs rest on their typical-only Liberty view and are estimates. The block
-leaves 14.5 ps of hold at FF in both modes; the top's flat timing reads hold
+SRAMs rest on their typical-only Liberty view and are estimates. The port
+budgets count from the mean insertion delay over all registers of the clock,
+and every ``core_clk`` port register lies within the figure in the second row
+of it. The block leaves 12.4 ps of hold at FF in both modes; the top's flat timing reads hold
 inside the block a few ps worse than the block alone, so the top should keep
 its own extraction's hold within that margin. The insertion delays include the
 ``BUFx2_ASAP7_75t_L`` that the SDC puts on the clock port; the Liberty views
 leave it out.
 
-The block's own static drop is 1.03% on VDD (7.2 mV, at the entry table) and
-0.74% on VSS, against 3% per rail, with the specification's SRAM power. The
+The block's own static drop is 1.03% on VDD (7.24 mV, at the entry table) and
+0.74% on VSS (5.16 mV), against 3% per rail, with the specification's SRAM power. The
 top's own drop adds to it. Power on the activity of the sustained workload
 (``test=workload``, mode func, TT) is 68.9 mW, of which 3.1 mW is the clock
-network. The block has 69,927 placed cells (8,786 um2) and 13 macros
+network. The block has 69,977 placed cells (8,792 um2) and 13 macros
 (4,396 um2) in a 32,361 um2 outline.
 
-Not every ``core_clk`` port register lies within the specification's skew
-budget of 5% of the period (57.1 ps) from the mean arrival: 21 of 1,319 at
-SS, where the header input stage registers arrive up to 70.5 ps early, and 2
-at TT and 1 at FF, where the far header output register is up to 62.6 ps
-late. This stands open in the block's sign-off, and the port budgets above
-should be read with it.
+Every ``core_clk`` port register lies within the specification's skew
+budget of 5% of the period (57.1 ps) from the mean arrival, at every corner.
+The farthest, 52.7 ps early at SS, are the fifteen header output registers
+of one leaf (bits between ``u_header_buffer.u_output.out_data[460]`` and
+``[511]``, just below the notch's southwest corner), whose leaf buffer the
+ECO hung one level up in the tree.
 
 Floorplan and pins
 ------------------

@@ -348,12 +348,17 @@ hung the macros one level early, straight on the branch nets; in the first
 clock tree, four macros on one branch net loaded it with their long clock
 wires and came out up to 300 ps late at global route, with the leaves of that
 branch (record: Clock tree, runs H and J). The tree's leaves take at most 20
-registers over at most 25 um, so that no port register lies more than 5% of
-the period from the port registers' mean clock arrival. SLVT is kept to at most 25% of cells. Static IR
+registers over at most 25 um, and the routed block's ECO balances the port
+registers' leaves on the extraction (delay stages on early leaves, a late
+leaf's buffer one level up), so that no port register lies more than 5% of
+the period from the mean clock arrival of the clock's registers. The tree's
+own estimate could not be used for that: it saw neither the header input
+stage's early gated subtree nor the 75 um branch wire behind the header
+output's latest leaf (record: Closure, run S). SLVT is kept to at most 25% of cells. Static IR
 drop is at most 3% per rail with 2.0 mW per 128x64 macro and 0.8 mW for the
 64x21.
 
-Port budgets, measured from the mean clock arrival at the port registers: header
+Port budgets, measured from the mean clock arrival at the clock's registers: header
 input 460 ps, header output 515 ps, metadata output 570 ps (the match-action
 stage sits farther away), register port 4 ns on cfg_clk, and 4 ns for the test
 ports in shift. Each interface's budget holds in both directions, because the

@@ -303,3 +303,137 @@ The worst path of the block (+8.4 ps at SS) runs from ``hdr_out_ready`` to
 the enable of the header output staging gate, and none of the three risks
 comes near it. Excerpts: ``runs/excerpts/run_R_eco.txt`` and
 ``runs/excerpts/run_R_signoff.txt``; runs/final.png is this run's layout.
+
+Run S: the port registers' clock balanced in the ECO
+----------------------------------------------------
+
+Commit 356d01d, 12 threads, in the work tree, from run R's routed database
+and its extraction: only the ECO's repair stage and the stages after it ran
+again.
+
+Diagnosis. ``make port-skew`` (flow/scripts/port_skew.tcl, a report) times
+the port registers against the mean arrival of all 6,289 registers as the
+sign-off's SDC helper measures it, midway between early and late. On run R's
+final database with its SPEF it gave 70.5 ps at SS and 61.0 ps at FF, the
+sign-off's figures to the tenth. By clock net:
+
+.. code-block:: text
+
+   slow: clknet_leaf_9_u_header_buffer.stage_clock             20 registers -70.5 to -69.6 ps
+         clknet_leaf_26_u_header_buffer.u_output.output_clock  15 registers +54.0 to +64.2 ps
+         clknet_leaf_25_u_header_buffer.stage_clock             3 registers -50.0 to -49.4 ps
+         clknet_leaf_24_u_header_buffer.stage_clock            19 registers -47.1 to -45.0 ps
+
+The header output's leaf 26 is late because its leaf buffer stands 75 um
+from the branch buffer that drives it: the branch wire (213 um over 13 loads,
+M4 and M5) gives that input 47 ps of wire delay and a 160 ps slew, and the
+leaf buffer then takes 51 ps. The header input stage's leaves are early
+because their gate's subtree is shallower than the free-running tree.
+
+Where to fix it. On the tree's database (run R's 4_cts), the placement
+estimate put eight of the stage registers' leaves 35 to 41 ps late at SS and
+eleven 51 to 60 ps late at FF instead of early (the report lists the twelve
+farthest clock nets). On the routed database, the same
+estimate in place of the extraction put no port register more than 14.7 ps
+late, leaf 26 included. The estimate sees neither cause. The extraction of
+the routed database before the ECO and run R's final extraction agreed on
+the worst figures to within 1.4 ps (70.4 against 70.5 ps at SS, 62.8
+against 64.2 ps for leaf 26, 60.0 against 61.0 ps at FF), since the reroute
+keeps each unchanged net's guide. So the balancing went into the ECO, on the
+extraction.
+
+Fix (flow/scripts/port_skew_lib.tcl, run by eco.tcl before the port
+buffers). The clock net whose port registers lie farthest from the mean is
+edited: an early leaf gets a delay stage (a BUFx4f or BUFx12 beside its
+driver takes over its loads), a late leaf's driver is hung one level up or
+given a repeater. Each candidate is judged by the estimate's change, added
+to the extracted offsets, and taken only if no port register ends further
+out than before and no clock pin of the group is over 50 ps. The rounds stop
+when every port register is predicted within 35 ps. Nets that the ECO
+changes now keep the placement estimate: spef_drop_nets.py leaves them out
+of the extraction that is read again, where they had stale parasitics.
+
+.. code-block:: text
+
+   port skew before balancing: worst 70.4 ps over 1309 port registers
+   round 1  stage_clock leaf 9      delay stage BUFx4f      62.7 ps predicted
+   round 2  output_clock leaf 26    hung one level up       52.4 ps
+   round 3  stage_clock leaf 25     delay stage BUFx4f      48.8 ps
+   round 4  stage_clock leaf 24     delay stage BUFx4f      43.4 ps
+   round 5  stage_clock leaf 26     delay stage BUFx12      43.1 ps
+   round 6  stage_clock leaf 22     delay stage BUFx12      42.9 ps
+   round 7  leaf 22's new net       second stage BUFx4f     36.8 ps
+   rounds 8 to 10  stage_clock leaves 1, 27, 0, BUFx4f      34.4 ps
+
+Result, by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``):
+every check passed except clocks, whose only failure was the pending row of
+run R with nothing left under it. The row is removed.
+
+.. list-table:: Runs R and S by the sign-off command
+   :header-rows: 1
+
+   * - Figure
+     - Run R
+     - Run S
+   * - Port-register skew, SS / TT / FF (ps, at most 57.1)
+     - 70.5 / 62.6 / 61.0
+     - 52.7 / 39.2 / 32.3
+   * - Setup, func, SS / TT / FF (ps)
+     - +8.4 / +153.1 / +228.4
+     - +4.7 / +154.3 / +226.1
+   * - Setup, shift, SS / TT / FF (ps)
+     - +244.9 / +444.9 / +553.6
+     - +242.2 / +446.7 / +552.2
+   * - Hold, both modes, SS / TT / FF (ps)
+     - +33.5 / +25.6 / +14.5
+     - +31.5 / +22.8 / +12.4
+   * - Static drop, VDD / VSS
+     - 1.03% / 0.74%
+     - 1.03% (7.24 mV) / 0.74% (5.16 mV)
+   * - Clock-pin slew at TT (ps, at most 60)
+     - 42.1
+     - 37.3
+   * - Worst slew at SS (ps, at most 320); capacitance (fF, at most 23.04)
+     - 288.2; 22.1
+     - 288.2; 21.97
+   * - Router markers; DRC and LVS
+     - 0; clean
+     - 0; clean
+   * - Placed cells, cell area
+     - 69,927, 8,786 um2
+     - 69,977, 8,792 um2
+   * - Wire, power at TT
+     - 627,666 um, 68.9 mW
+     - 627,755 um, 68.9 mW
+
+The prediction was wrong in one place. Hanging leaf 26 one level up was
+predicted to bring its registers within 14 ps of the mean; extracted, they
+came 52.7 ps early at SS (out_data[506]). The estimate prices the branch
+wire that the edit removes at a fraction of its extracted delay, so it
+under-counted the gain by about 65 ps. The result is within the limit with
+4.4 ps to spare at SS, and the rest of the port registers lie within 33 ps.
+A repeater on the branch instead of the skip, or a second round of the ECO
+on the rerouted extraction, would leave more margin; neither was run.
+
+Setup at SS fell from +8.4 to +4.7 ps: the worst path now runs from
+``u_modify1.write_offset[1]`` to the enable of a header window gate (the
+flow's timing at SS, +6.6 ps), where the ECO's setup repair ended at
++22.2 ps on its estimate. The own checks of ``make signoff`` all passed.
+
+.. list-table:: The plan's three timing risks on run S's layout (make risk-paths, the flow's timing at SS without derates)
+   :header-rows: 1
+
+   * - Risk
+     - Worst setup slack at SS (ps)
+   * - 4:1 bank select in the fetch read cycle
+     - +621.4
+   * - stall fan-out from the interlock
+     - +186.2
+   * - crossbar across both arms, read side
+     - +388.2
+   * - crossbar across both arms, write side
+     - +110.4
+
+Excerpts: ``runs/excerpts/run_S_eco.txt`` (the ECO's report with every
+candidate, the port-skew report and the risk paths) and
+``runs/excerpts/run_S_signoff.txt``; runs/final.png is this run's layout.

@@ -172,3 +172,13 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      - 0 (router), 0 (kit rules)
      - 13,182
      - closure.rst
+   * - S
+     - 356d01d (run R's routed database)
+     - ECO with port-register balancing, GDS, sign-off run (extracted): only the stale pending row failed; port skew 52.7 ps at SS
+     - +4.7
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 13,187
+     - closure.rst

@@ -8,38 +8,38 @@ interlock and 16 metadata registers. It is one flat block on ASAP7 with 13 SRAM
 macros (twelve `fakeram7_128x64` and one `fakeram7_64x21`; no 256x128 view is
 used) and about 50,000 logic cells.
 
-![Routed block, run R](runs/final.png)
+![Routed block, run S](runs/final.png)
 
 ## Targets and results
 
-Figures are from run R unless a row names another: the flow at commit 68f2ac8
-from synthesis to GDS in the work tree, and `make signoff
-SIGNOFF_FLAGS=--record` on that layout with the pending list of the commit
-that records the run (the sign-off command 1.6d, both modes at SS, TT and FF,
-extracted parasitics, lock compared).
+Figures are from run S unless a row names another: run R's routed database
+(the flow at commits 306ec31 to 68f2ac8, from synthesis in the work tree)
+taken through the ECO, GDS and `make signoff SIGNOFF_FLAGS=--record` at commit
+356d01d (the sign-off command 1.6d, both modes at SS, TT and FF, extracted
+parasitics, lock compared).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 875 MHz (1142.8 ps), both modes, SS, TT and FF | setup WNS +8.4 ps at SS in func, +153.1 TT, +228.4 FF; shift +244.9 or more | sign-off (slack) |
-| Hold | not negative at any corner; 10 ps left at FF for the top | +14.5 ps at FF, +25.6 TT, +33.5 SS, in both modes | sign-off (slack) |
+| Clock | 875 MHz (1142.8 ps), both modes, SS, TT and FF | setup WNS +4.7 ps at SS in func, +154.3 TT, +226.1 FF; shift +242.2 or more | sign-off (slack) |
+| Hold | not negative at any corner; 10 ps left at FF for the top | +12.4 ps at FF, +22.8 TT, +31.5 SS, in both modes | sign-off (slack) |
 | Throughput | 54.7 Mpps (16-bundle program) | 54.69 Mpps (`FIGURE mpps`) | sign-off (bench, goals) |
 | Issue timing on sustained traffic | per-packet issue and stall cycles as the model's at the original banking | 1,200 packets of the branch workload (taken branches into all four banks) match plan, model and counters: 4 to 22 issue and 4 to 19 stall cycles a packet, 16,048 and 11,621 in all; on the RTL and the final netlist | sign-off (bench, gatesim); runs/bench_sustained.rst |
-| Size | about 50,000 cells | 50,106 logic cells, 57,543 with buffers (synthesis); 69,927 placed after the ECO | sign-off (size) |
+| Size | about 50,000 cells | 50,106 logic cells, 57,543 with buffers (synthesis); 69,977 placed after the ECO | sign-off (size) |
 | Outline | 3:2 box, NE third-by-half notch; die at most 32,361 um2 | 220.32 x 146.88 um (32,361 um2), notch 73.44 x 73.44 um | sign-off (goals); flow/outline.mk |
 | Starting utilization of the L | 46% | 46.5% at the floorplan, 51.7% final (cells and macros, fillers and taps aside) | `make signoff` (own-floorplan) |
-| SLVT share | at most 25% of cells | 5.2% (3,671 of 69,927) | `make signoff` (own-slvt) |
+| SLVT share | at most 25% of cells | 5.2% (3,665 of 69,977) | `make signoff` (own-slvt) |
 | Scan | 8 chains on core_clk, 1 on cfg_clk | 8 x 770 or 771, 1 x 122; all 6,284 scan flops shift on the final netlist, and a cut chain is caught | `make signoff` (own-scan-shift) |
-| No 256x128 view (exit criterion 2) | none in the netlist or GDS | none: the final netlist and GDS (185 cells) hold only fakeram7_128x64 and fakeram7_64x21 | `make signoff` (own-macros); sign-off (macros) |
+| No 256x128 view (exit criterion 2) | none in the netlist or GDS | none: the final netlist and GDS (181 cells) hold only fakeram7_128x64 and fakeram7_64x21 | `make signoff` (own-macros); sign-off (macros) |
 | Four-state reset | no control output unknown after reset | 210 samples, 0 unknown, on the final netlist | `make signoff` (own-xcheck) |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; survivor 11 cannot be seen in Verilator (runs/bench_sustained.rst) | sign-off (mutants) |
 | Coverage | 90% of lines and branches | 100% of 378 lines and of 213 branches | sign-off (coverage), also in CI |
-| Routing | no overflow, signals on M1 to M7 | global route: no overflow; detailed route: 0 markers, 0 opens, 0 shorts; 627,666 um of wire | sign-off (routing); runs/closure.rst |
-| DRC, LVS | clean | DRC: the kit's deck, 258 rules, nothing beyond a stock block's; LVS: 0 opens, 0 shorts over 70,923 nets | sign-off (drc, lvs) |
+| Routing | no overflow, signals on M1 to M7 | global route: no overflow; detailed route: 0 markers, 0 opens, 0 shorts; 627,755 um of wire | sign-off (routing); runs/closure.rst |
+| DRC, LVS | clean | DRC: the kit's deck, 258 rules, nothing beyond a stock block's; LVS: 0 opens, 0 shorts over 70,973 nets | sign-off (drc, lvs) |
 | Netlist structure | no undriven pin, no net with two drivers | none | sign-off (structure) |
-| Electrical | Liberty's slew and capacitance limits; a buffer at each port | 0 pins over; worst slew 288.2 ps of 320 at SS, capacitance 22.1 of 23.0 fF | sign-off (electrical) |
-| Clock-pin slew | 60 ps at TT (the sign-off command's ASAP7 bar) | 42.1 ps, 0 of 6,289 clock pins over | sign-off (clocks) |
-| Port registers near the mean arrival | 5% of the period (57.1 ps) | **open**: 21 of 1,319 over at SS (70.5 ps), 2 at TT (62.6 ps), 1 at FF (61.0 ps) | sign-off (clocks) |
-| IR drop | 3% per rail | VDD 1.03% (7.2 mV), VSS 0.74% | sign-off (ir) |
+| Electrical | Liberty's slew and capacitance limits; a buffer at each port | 0 pins over; worst slew 288.2 ps of 320 at SS, capacitance 21.97 of 23.04 fF | sign-off (electrical) |
+| Clock-pin slew | 60 ps at TT (the sign-off command's ASAP7 bar) | 37.3 ps, 0 of 6,289 clock pins over | sign-off (clocks) |
+| Port registers near the mean arrival | 5% of the period (57.1 ps) | 0 of 1,319 over: worst 52.7 ps at SS, 39.2 at TT, 32.3 at FF | sign-off (clocks) |
+| IR drop | 3% per rail | VDD 1.03% (7.24 mV), VSS 0.74% (5.16 mV) | sign-off (ir) |
 | Power | (reported) | 68.9 mW at TT on the sustained workload's activity | sign-off (power) |
 
 Size is judged by the project's own count: the requirements' "about 50,000
@@ -50,49 +50,47 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **not signed off**. Run R's sign-off gave SIGNOFF OPEN: 27
-checks passed, and the one open item is the port-register skew of
-`core_clk`, which stands in signoff/pending with its figure and cause. Every
-other failing class of runs O and P (structure, routing, IR drop, setup,
-slew) now passes. The own checks of `make signoff` all passed (scan shift
-and its cut-chain fault, four-state reset, floorplan, SLVT share, macros), so
-`make signoff` ended on 6 passed, 1 failed: the sign-off step, which passes
-only on SIGNOFF PASS. `make views` ran on run R's layout and built every
-hand-off view, and its LEF check passed (runs/views.rst).
+The design is **not yet signed off**. Run S's sign-off (run R's routed
+database through the ECO at commit 356d01d) passed every check but one: the
+check clocks failed only because the pending row that run R had left, for
+port-register skew, had nothing left under it. Port-register skew passes at
+every corner (52.7 ps at SS against 57.1), so the row is removed and
+signoff/pending is empty. The own checks of `make signoff` all passed (scan
+shift and its cut-chain fault, four-state reset, floorplan, SLVT share,
+macros). `SIGNOFF PASS` has not yet been seen: it needs a sign-off run with
+the emptied pending list, which is the clean-clone run below.
 
-Closed in this pass (runs Q and R, runs/closure.rst): a 2.16 um gap between
-macros took out the 6 router markers between stacked SRAMs; M5 and M6 straps
-every 2.7 um with M7 and M8 every 10.8 um cut the drop from 3.40% to 1.03%;
-each SRAM's clock buffer now stands at its clock pin, which removed up to
-132 ps of launch delay at the mask table; the ECO keeps 20 ps of setup and
-hold over its estimates and has a fourth stage of threshold swaps that
-moves no wire; the port buffers of the ECO keep each port on its net.
+Closed in the closure runs (runs Q to S, runs/closure.rst): a 2.16 um gap
+between macros took out the 6 router markers between stacked SRAMs; M5 and
+M6 straps every 2.7 um with M7 and M8 every 10.8 um cut the drop from 3.40%
+to 1.03%; each SRAM's clock buffer stands at its clock pin, which removed up
+to 132 ps of launch delay at the mask table; the ECO keeps 20 ps of setup
+and hold over its estimates, swaps thresholds in a stage that moves no wire,
+keeps each port on its net, and balances the port registers' clock leaves on
+the routed database's extraction (70.5 ps down to 52.7 ps at SS).
 
 Open:
 
-- Port-register skew (signoff/pending): at SS the header input stage
-  registers, behind their own clock gate, arrive up to 70.5 ps before the
-  port registers' mean; at TT and FF the far header output register
-  `out_data[510]` is late by 62.6 and 61.0 ps. Smaller leaves cut the header
-  output's spread from run P's 68.0 ps; balancing the gated subtrees to the
-  mean is the next step.
-- Run R was built in the work tree, not from a clean clone: its stages up to
-  the ECO's reroute ran at commits 306ec31 to 68f2ac8 as they landed, and
-  its rerouted database was handed to the new threshold-swap stage by hand.
-  `make signoff` from a clean clone of this commit has not been run.
+- A `make signoff` from a clean clone of this commit, with an empty build/,
+  has not finished: run S reused run R's routed database, built in the work
+  tree at commits 306ec31 to 68f2ac8 as they landed.
+- Port-register skew has 4.4 ps of margin at SS. The ECO predicted the far
+  header output leaf within 14 ps of the mean after hanging its buffer one
+  level up; extracted, it came 52.7 ps early, because the estimate prices the
+  removed branch wire at a fraction of its delay (runs/closure.rst, run S).
+- Setup has 4.7 ps of margin at SS in func, hold 12.4 ps at FF.
 - The Liberty views are nominal. OpenSTA's `write_timing_model` sets the 5%
-  derates aside, and a clock-to-output arc keeps only its late table, so at
-  SS the views are optimistic at the ports by up to 35.6 ps on setup, 25.0 ps
-  on hold and 49.9 ps on early clock-to-output against the block's own timing
+  derates aside, and a clock-to-output arc keeps only its late table, so the
+  views are optimistic at the ports against the block's own timing
   (runs/views.rst; integration notes).
 - Release 1.0 (release notes, a clean rebuild of the release commit and
   `signoff run --release`) waits for the sign-off.
 
-The plan's three timing risks on run R's layout, by `make risk-paths` (the
+The plan's three timing risks on run S's layout, by `make risk-paths` (the
 flow's own timing at the slow corner, without the sign-off's derates, whose
-worst path reads +11.6 ps there against +8.4 ps in the sign-off): bank select
-in the fetch read cycle +622.2 ps, stall fan-out from the interlock +189.3
-ps, read crossbar +391.9 ps and write crossbar +108.1 ps.
+worst path reads +6.6 ps there against +4.7 ps in the sign-off): bank select
+in the fetch read cycle +621.4 ps, stall fan-out from the interlock +186.2
+ps, read crossbar +388.2 ps and write crossbar +110.4 ps.
 
 **RTL freeze**: the RTL is frozen at commit eff795e, the last commit that
 changed rtl/. The outline is fixed at a 220.32 x 146.88 um box with a 73.44 x
@@ -117,10 +115,11 @@ signoff/issue_unit.toml` is a sign-off.
 | `make outline` | Recomputes flow/outline.mk from the synthesized area (fixed at RTL freeze) |
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
 | `make scan-shift` | Scan shift simulation through every chain of the placed database |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in four saved stages (extraction, repair, routing of every net, threshold swaps that move no wire); `ECO=0` passes the routed database on unchanged |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in four saved stages (extraction; port-register clock balancing and repair; routing of every net; threshold swaps that move no wire); `ECO=0` passes the routed database on unchanged |
 | `make signoff` | GDS, then the sign-off command on it (`signoff run signoff/issue_unit.toml`, both modes, SS, TT and FF) and the own checks on the final netlist and layout: scan shift and its cut-chain fault, four-state reset simulation, floorplan and utilization of the L, SLVT share, no 256x128 view in the netlist or GDS. Each step runs even after a failure; ends on `N passed, N failed`. The sign-off step passes only on `SIGNOFF PASS`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. |
 | `make views` | Hand-off views in build/views from the final layout, without rebuilding it (run `make gds` first): GDS, netlist, LEF abstract (an L, on the overlap layer), Liberty view and SPEF for SS, TT and FF, and an SDC for each mode. The LEF is checked against the GDS, and the check must reject a LEF with one pin moved. |
 | `make risk-paths` | Worst setup slack of the plan's three timing risks on the final layout, at each corner (a report) |
+| `make port-skew` | Clock arrival of the port registers against the mean arrival, on any stage's database (`PORT_SKEW_STAGE`, `PORT_SKEW_SPEF`; a report) |
 | `make final-image` | The layout picture runs/final.png from the final database |
 | `make grid-trial` | The power grid rebuilt on the final database in each variant of flow/scripts/grid_trial.tcl, with the flow's drop analysis on each |
 
