@@ -108,7 +108,7 @@ last column names the testbench run or the flow run that covers it.
      - M6 and M8 are both horizontal and nothing in the grid joined them.
      - minor
      - Sparse M7 straps join M6 to M8.
-     - the sign-off command's grid and ir checks (run R)
+     - the sign-off command's grid and ir checks (run T)
    * - R13
      - The metadata output is held off for 60 cycles while the editor is
        ready. The next packet's header drains and its context looks empty, so
@@ -174,7 +174,7 @@ fix is covered by the check named in the last column.
      - serious
      - Each SRAM's clock pin gets a buffer of its own, a sibling of the
        nearest register leaf buffer.
-     - the sign-off command's timing check (run R)
+     - the sign-off command's timing check (run T)
    * - C2
      - That buffer stood where the leaf buffer stood, up to 69 um from the
        SRAM, and drove the whole wire into the clock pin. The mask table's
@@ -182,8 +182,8 @@ fix is covered by the check named in the last column.
        (run Q).
      - serious
      - The buffer stands 2.7 um in front of the SRAM's clock pin.
-     - global route timing of run R and the sign-off command's timing check
-       (run R)
+     - global route timing of runs R and T and the sign-off command's timing
+       check (run T)
    * - C3
      - The stacked SRAMs abutted, and the lowest M4 pin of each upper SRAM
        lay 48 nm from the blockage of the one below. The router left 6
@@ -192,14 +192,14 @@ fix is covered by the check named in the last column.
      - Macros keep 2.16 um apart, one step of the grid that keeps their pins
        on tracks.
      - the floorplan check with its fault ``macro_stacked`` (CI), and the
-       sign-off command's routing check (run R)
+       sign-off command's routing check (run T)
    * - C4
      - With M5 and M6 straps every 5.4 um, the drop built up in those straps
        and peaked at the SRAMs, whose supply bars only M5 picks up: 3.40% on
        VDD at the entry table and 3.06% on VSS (runs N to P).
      - serious
      - M5 and M6 straps every 2.7 um, M7 and M8 every 10.8 um.
-     - the sign-off command's grid and ir checks (run R)
+     - the sign-off command's grid and ir checks (run T)
    * - C5
      - Leaf clusters of up to 30 registers over 50 um left the far header
        output registers up to 68 ps after the port registers' mean arrival
@@ -216,7 +216,7 @@ fix is covered by the check named in the last column.
      - minor
      - The ECO adds a buffer at each such port and a clock buffer for the
        far registers of each slow leaf.
-     - the sign-off command's electrical and clocks checks (run R)
+     - the sign-off command's electrical and clocks checks (run T)
    * - C7
      - The header input stage's gated subtree came up to 70.5 ps before the
        mean arrival at SS, and the header output's far leaf, 75 um from its
@@ -227,5 +227,5 @@ fix is covered by the check named in the last column.
        database's extraction: delay stages on early leaves, the late leaf's
        driver one level up, until every port register is predicted within
        35 ps.
-     - the sign-off command's port-skew check (run S: 52.7 ps at SS, 39.2
-       at TT, 32.3 at FF)
+     - the sign-off command's port-skew check (runs S and T: 52.7 ps at SS,
+       39.2 at TT, 32.3 at FF)

@@ -5,7 +5,9 @@ These notes are for the owner of the NIC top level, who places 24 copies of
 the issue unit. The ports and registers are specified in the interface
 document (Issue unit interface). The block is handed over as a routed macro
 with the views below, all built by ``make views`` from the final routed
-database into build/views. None of them is kept in the repository.
+database into build/views. None of them is kept in the repository. Release
+1.0's views were built from run T, the clean rebuild of commit 92fde68
+(release notes).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ Figures
      - +22.8
      - +12.4
 
-All figures are from run S (flow at commit 356d01d), by the sign-off command
+All figures are from run T, the clean rebuild of release 1.0 (commit
+92fde68, the same layout as run S), by the sign-off command
 on the final layout with extracted parasitics and 5% OCV. Paths through the
 SRAMs rest on their typical-only Liberty view and are estimates. The port
 budgets count from the mean insertion delay over all registers of the clock,
@@ -220,8 +223,8 @@ The Liberty views carry nominal timing. OpenSTA's ``write_timing_model`` sets
 the 5% derates aside while it builds a view, and a clock-to-output arc has one
 table, taken from the late path, so its early figure equals the late one.
 Against the block's own static timing with the derates, the views are
-optimistic at SS by up to 35.6 ps on port setup, 25.0 ps on port hold and
-49.9 ps on early clock-to-output (run R's layout; the arcs are in the record
-Hand-off views). A top that derates the block's instance by 5% recovers the late
+optimistic at SS by up to 35.5 ps on port setup, 24.9 ps on port hold and
+50.2 ps on early clock-to-output, and at FF by up to 20.3, 15.3 and 29.7 ps
+(run T's views; the arcs are in the record Hand-off views). A top that derates the block's instance by 5% recovers the late
 clock-to-output figures but not the others, so the top should keep that much
 margin on the block's ports, or time the block from its netlist and SPEF.

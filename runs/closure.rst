@@ -437,3 +437,39 @@ flow's timing at SS, +6.6 ps), where the ECO's setup repair ended at
 Excerpts: ``runs/excerpts/run_S_eco.txt`` (the ECO's report with every
 candidate, the port-skew report and the risk paths) and
 ``runs/excerpts/run_S_signoff.txt``; runs/final.png is this run's layout.
+
+Run T: the clean rebuild, SIGNOFF PASS
+--------------------------------------
+
+Commit 92fde68 (run S's flow, with run R's pending row removed and run S's
+figures in runs/signoff.csv), cloned next to the working checkout so that the
+locked limits are compared, with build/ an empty link to a cache folder, and
+one ``make signoff`` from synthesis at 12 threads: 2 h 48 min to the end of
+the own checks.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS issue_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS signoff-run (864 s)
+   ...
+   7 passed, 0 failed
+
+The rebuild is run S's layout: global route ended at the same slack with
+the same 1,431 hold buffers as run R's, the ECO's report (every balancing
+candidate included) is the same line for line but for the checkout's path,
+the final DEF and netlist are identical files, the SPEF is the same but for
+its date line, and the GDS differs in 1,080 bytes, which were not traced
+(GDS records carry dates); all 118 figures of the sign-off's report equal run S's
+but the RTL simulation's wall time. The record check compared the run with
+run S's recorded figures and passed. The checks not applicable are the
+configuration's (nothing frozen, no antenna rules in the kit, no rebuilt
+view, no hardened macro, no planted fault), and the sign-off's notes stand as
+they were in run S: the DRC deck ran on 69 of the die's 345 windows, the
+equivalence check compared with ``scan_en`` at 0, LVS traced wires to pins
+without device extraction, and every figure through an SRAM is an estimate.
+
+Excerpt: ``runs/excerpts/run_T_signoff.txt``. The layout is run S's, and so
+is runs/final.png.

@@ -182,3 +182,18 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      - 0 (router), 0 (kit rules)
      - 13,187
      - closure.rst
+   * - T
+     - 92fde68, clean clone from synthesis
+     - GDS and sign-off run (extracted): SIGNOFF PASS, every own check passed; identical to run S
+     - +4.7
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 13,187
+     - closure.rst
+
+Release 1.0 is run T's layout. On run T's clone, ``make views`` built every
+view and passed its LEF check, and ``signoff run signoff/issue_unit.toml
+--release`` gave SIGNOFF PASS (``runs/excerpts/release_1.0_signoff.txt``;
+views in ``views.rst``, release notes in the release notes document).

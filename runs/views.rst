@@ -437,3 +437,88 @@ late table. Against the derated netlist, the views are optimistic at SS by up
 to 35.6 ps on setup (``hdr_in_valid``), 25.0 ps on hold (``hdr_in_valid``)
 and 49.9 ps on early clock-to-output (``hdr_out_valid``). No compared path
 passes an SRAM.
+
+Views of release 1.0 (run T)
+----------------------------
+
+``make views`` ran in the clean clone of commit 92fde68 after its
+``make signoff`` (run T) and rebuilt no flow stage. The LEF check passed
+(1,401 pin names, 1,445 shapes on M4 to M9, the same in the LEF and the GDS;
+the notch checked on 47 layers of the kit in the GDS), and the check rejected the
+LEF with ``hdr_in_data[0]`` moved up by 0.096 um. The arc reports are the
+same files as those of the views built from run S's layout in the working
+checkout. From ``build/views/arcs_*.rpt`` (ps; "netlist" is the routed
+netlist with its SPEF and the 5% derates, "nominal" the same without
+derates):
+
+.. code-block:: text
+
+   == slow
+   port               arc      netlist   nominal      view   view-netlist   view-nominal
+   hdr_in_data[0]     setup      -40.2     -63.4     -63.4          -23.2            0.0
+   hdr_in_data[0]     hold       154.8     133.2     133.2          -21.6            0.0
+   hdr_in_valid       setup      174.7     139.2     139.2          -35.5            0.0
+   hdr_in_valid       hold       135.7     110.8     110.8          -24.9            0.0
+   hdr_out_ready      setup      234.2     212.2     212.2          -22.0            0.0
+   hdr_out_ready      hold       217.8     195.6     195.6          -22.2            0.0
+   hdr_out_data[0]    late       470.7     448.3     447.8          -22.9           -0.5
+   hdr_out_data[0]    early      396.7     417.5     443.7           47.0           26.2
+   hdr_out_valid      late       647.7     616.8     616.5          -31.2           -0.3
+   hdr_out_valid      early      551.2     580.3     601.4           50.2           21.1
+   meta_out_data[0]   late       472.1     449.6     449.1          -23.0           -0.5
+   meta_out_data[0]   early      407.4     428.9     448.4           41.0           19.5
+   meta_out_valid     late       541.5     515.8     514.6          -26.9           -1.2
+   meta_out_valid     early      460.3     484.5     506.7           46.4           22.2
+   cfg_wdata[0]       setup      122.7     110.0     110.0          -12.7            0.0
+   cfg_wdata[0]       hold       -47.7     -59.1     -59.1          -11.4            0.0
+   cfg_rdata[0]       late       210.8     200.7     199.3          -11.5           -1.4
+   cfg_rdata[0]       early      174.4     183.5     194.9           20.5           11.4
+   == typical
+   port               arc      netlist   nominal      view   view-netlist   view-nominal
+   hdr_in_data[0]     setup      -51.5     -68.4     -68.4          -16.9            0.0
+   hdr_in_data[0]     hold       125.1     108.9     108.9          -16.2            0.0
+   hdr_in_valid       setup       98.3      72.5      72.5          -25.8            0.0
+   hdr_in_valid       hold       117.8      99.2      99.2          -18.6            0.0
+   hdr_out_ready      setup      167.8     150.6     150.6          -17.2            0.0
+   hdr_out_ready      hold       169.9     152.4     152.4          -17.5            0.0
+   hdr_out_data[0]    late       362.0     344.8     344.3          -17.7           -0.5
+   hdr_out_data[0]    early      308.3     324.5     343.8           35.5           19.3
+   hdr_out_valid      late       480.1     457.2     456.9          -23.2           -0.3
+   hdr_out_valid      early      418.3     440.3     455.7           37.4           15.4
+   meta_out_data[0]   late       353.9     337.0     336.6          -17.3           -0.4
+   meta_out_data[0]   early      305.2     321.3     335.6           30.4           14.3
+   meta_out_valid     late       402.4     383.3     382.2          -20.2           -1.1
+   meta_out_valid     early      345.4     363.6     379.9           34.5           16.3
+   cfg_wdata[0]       setup       70.1      60.8      60.8           -9.3            0.0
+   cfg_wdata[0]       hold       -22.3     -30.9     -30.9           -8.6            0.0
+   cfg_rdata[0]       late       153.3     146.0     144.7           -8.6           -1.3
+   cfg_rdata[0]       early      129.2     136.0     143.6           14.4            7.6
+   == fast
+   port               arc      netlist   nominal      view   view-netlist   view-nominal
+   hdr_in_data[0]     setup      -54.1     -67.5     -67.5          -13.4            0.0
+   hdr_in_data[0]     hold       108.3      95.2      95.2          -13.1            0.0
+   hdr_in_valid       setup       56.2      35.9      35.9          -20.3            0.0
+   hdr_in_valid       hold       109.1      93.8      93.8          -15.3            0.0
+   hdr_out_ready      setup      140.5     126.2     126.2          -14.3            0.0
+   hdr_out_ready      hold       142.1     127.2     127.2          -14.9            0.0
+   hdr_out_data[0]    late       301.2     286.8     286.4          -14.8           -0.4
+   hdr_out_data[0]    early      256.3     269.8     285.8           29.5           16.0
+   hdr_out_valid      late       391.3     372.7     372.3          -19.0           -0.4
+   hdr_out_valid      early      336.2     353.9     365.9           29.7           12.0
+   meta_out_data[0]   late       286.0     272.4     272.0          -14.0           -0.4
+   meta_out_data[0]   early      246.9     259.9     271.1           24.2           11.2
+   meta_out_valid     late       323.5     308.1     307.2          -16.3           -0.9
+   meta_out_valid     early      279.1     293.8     306.7           27.6           12.9
+   cfg_wdata[0]       setup       43.8      36.4      36.4           -7.4            0.0
+   cfg_wdata[0]       hold        -6.2     -13.7     -13.7           -7.5            0.0
+   cfg_rdata[0]       late       121.1     115.3     114.1           -7.0           -1.2
+   cfg_rdata[0]       early      102.8     108.2     114.0           11.2            5.8
+
+As before, the views equal the nominal netlist on setup and hold and lie
+within 1.4 ps of it on late clock-to-output, and the early clock-to-output
+figures take the late table. Against the derated netlist, the views are
+optimistic at SS by up to 35.5 ps on setup (``hdr_in_valid``), 24.9 ps on
+hold (``hdr_in_valid``) and 50.2 ps on early clock-to-output
+(``hdr_out_valid``); at FF by up to 20.3, 15.3 and 29.7 ps. No compared path
+passes an SRAM. Only the nine ports in the table were compared, bit 0 of each
+bus.

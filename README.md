@@ -8,15 +8,17 @@ interlock and 16 metadata registers. It is one flat block on ASAP7 with 13 SRAM
 macros (twelve `fakeram7_128x64` and one `fakeram7_64x21`; no 256x128 view is
 used) and about 50,000 logic cells.
 
-![Routed block, run S](runs/final.png)
+![Routed block, runs S and T](runs/final.png)
 
 ## Targets and results
 
-Figures are from run S unless a row names another: run R's routed database
-(the flow at commits 306ec31 to 68f2ac8, from synthesis in the work tree)
-taken through the ECO, GDS and `make signoff SIGNOFF_FLAGS=--record` at commit
-356d01d (the sign-off command 1.6d, both modes at SS, TT and FF, extracted
-parasitics, lock compared).
+Figures are from run T unless a row names another: one `make signoff` in a
+clean clone of commit 92fde68 with an empty build/, from synthesis to GDS and
+the sign-off (the sign-off command 1.6d, both modes at SS, TT and FF,
+extracted parasitics, lock compared). Run T rebuilt run S's layout (the
+final DEF and netlist are identical files), and every sign-off figure is run
+S's (runs/closure.rst). Release 1.0 is this layout
+(doc/release_notes.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,7 +36,7 @@ parasitics, lock compared).
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; survivor 11 cannot be seen in Verilator (runs/bench_sustained.rst) | sign-off (mutants) |
 | Coverage | 90% of lines and branches | 100% of 378 lines and of 213 branches | sign-off (coverage), also in CI |
 | Routing | no overflow, signals on M1 to M7 | global route: no overflow; detailed route: 0 markers, 0 opens, 0 shorts; 627,755 um of wire | sign-off (routing); runs/closure.rst |
-| DRC, LVS | clean | DRC: the kit's deck, 258 rules, nothing beyond a stock block's; LVS: 0 opens, 0 shorts over 70,973 nets | sign-off (drc, lvs) |
+| DRC, LVS | clean | DRC: the kit's deck, 258 rules, on 69 of the die's 345 windows (the sign-off's draw), 0 violations; 70,556 markers in 14 rules that stock blocks break too are not judged. LVS: 0 opens, 0 shorts over 70,973 nets; ASAP7 has no LVS deck, so wires were traced to pins and no device was extracted | sign-off (drc, lvs) |
 | Netlist structure | no undriven pin, no net with two drivers | none | sign-off (structure) |
 | Electrical | Liberty's slew and capacitance limits; a buffer at each port | 0 pins over; worst slew 288.2 ps of 320 at SS, capacitance 21.97 of 23.04 fF | sign-off (electrical) |
 | Clock-pin slew | 60 ps at TT (the sign-off command's ASAP7 bar) | 37.3 ps, 0 of 6,289 clock pins over | sign-off (clocks) |
@@ -50,17 +52,17 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **not yet signed off**. Run S's sign-off (run R's routed
-database through the ECO at commit 356d01d) passed every check but one: the
-check clocks failed only because the pending row that run R had left, for
-port-register skew, had nothing left under it. Port-register skew passes at
-every corner (52.7 ps at SS against 57.1), so the row is removed and
-signoff/pending is empty. The own checks of `make signoff` all passed (scan
-shift and its cut-chain fault, four-state reset, floorplan, SLVT share,
-macros). `SIGNOFF PASS` has not yet been seen: it needs a sign-off run with
-the emptied pending list, which is the clean-clone run below.
+The design is **signed off**: run T, one `make signoff` from a clean clone
+of commit 92fde68 with an empty build/, gave `SIGNOFF PASS` (29 checks
+passed, lock compared, the record check held to run S's figures) and every
+own check passed: scan shift and its cut-chain fault, four-state reset,
+floorplan, SLVT share and macros (7 passed, 0 failed). signoff/pending is
+empty. `make views` built every hand-off view from run T's layout, and the
+LEF check passed. `signoff run signoff/issue_unit.toml --release` on the same
+clone gave `SIGNOFF PASS` with the release bars. Release 1.0
+(doc/release_notes.rst) is run T's layout with these views.
 
-Closed in the closure runs (runs Q to S, runs/closure.rst): a 2.16 um gap
+Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
 M6 straps every 2.7 um with M7 and M8 every 10.8 um cut the drop from 3.40%
 to 1.03%; each SRAM's clock buffer stands at its clock pin, which removed up
@@ -69,22 +71,26 @@ and hold over its estimates, swaps thresholds in a stage that moves no wire,
 keeps each port on its net, and balances the port registers' clock leaves on
 the routed database's extraction (70.5 ps down to 52.7 ps at SS).
 
-Open:
+Left open or waived, with their reasons:
 
-- A `make signoff` from a clean clone of this commit, with an empty build/,
-  has not finished: run S reused run R's routed database, built in the work
-  tree at commits 306ec31 to 68f2ac8 as they landed.
-- Port-register skew has 4.4 ps of margin at SS. The ECO predicted the far
-  header output leaf within 14 ps of the mean after hanging its buffer one
-  level up; extracted, it came 52.7 ps early, because the estimate prices the
-  removed branch wire at a fraction of its delay (runs/closure.rst, run S).
-- Setup has 4.7 ps of margin at SS in func, hold 12.4 ps at FF.
+- Margins are small: setup 4.7 ps at SS in func, hold 12.4 ps at FF (the
+  top needs 10), port-register skew 52.7 ps against 57.1 at SS. The ECO
+  predicted the far header output leaf within 14 ps of the mean after
+  hanging its buffer one level up; extracted, it came 52.7 ps early, because
+  the estimate prices the removed branch wire at a fraction of its delay
+  (runs/closure.rst, run S).
 - The Liberty views are nominal. OpenSTA's `write_timing_model` sets the 5%
   derates aside, and a clock-to-output arc keeps only its late table, so the
-  views are optimistic at the ports against the block's own timing
-  (runs/views.rst; integration notes).
-- Release 1.0 (release notes, a clean rebuild of the release commit and
-  `signoff run --release`) waits for the sign-off.
+  views are optimistic at the ports against the block's own timing, at SS by
+  up to 35.5 ps on setup, 24.9 ps on hold and 50.2 ps on early
+  clock-to-output (runs/views.rst; integration notes). This is recorded, not
+  corrected.
+- The sign-off's own notes: its DRC deck ran on 69 of the die's 345 windows;
+  equivalence is checked with `scan_en` at 0; ASAP7 has no LVS deck, so LVS
+  traces wires to pins without device extraction; every figure through an
+  SRAM rests on its typical-only view and is an estimate.
+- Mutant 11 survives (Verilator truncates the index it would change).
+- The repair after the tree inserts 9,106 hold buffers on scan paths.
 
 The plan's three timing risks on run S's layout, by `make risk-paths` (the
 flow's own timing at the slow corner, without the sign-off's derates, whose
@@ -125,7 +131,8 @@ signoff/issue_unit.toml` is a sign-off.
 
 The specification is in doc/ (reStructuredText): the plan with its floorplan
 and clocking (`doc/specification.rst`), the ports and registers
-(`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
-integration notes (`doc/integration.rst`). Run records are in runs/
+(`doc/interface.rst`), the design review (`doc/design_review.rst`), the
+integration notes (`doc/integration.rst`), and the release notes
+(`doc/release_notes.rst`). Run records are in runs/
 (`runs/index.rst`), with the figures that `signoff run --record` wrote in
 runs/signoff.csv. build/ is ignored by git and may be a link to a cache folder.
