@@ -11,11 +11,13 @@ Release 1.0 of the issue unit is the routed block with the views that
    :header-rows: 0
 
    * - Release commit
-     - the commit tagged ``v1.0``, whose hash the next commit writes here
+     - 2a28543 (tag ``v1.0``)
    * - Built and signed off from
-     - a clean clone of commit 92fde68 (run T), next to the locked
-       limits, with an empty build/. The release commit differs from it only
-       in README.md, doc/ and runs/, which no make target reads.
+     - a clean clone of commit 92fde68 (run T), made next to the working
+       checkout so that the lock is compared, with an empty build/. The
+       release commit differs from it only in README.md, doc/ and the
+       records in runs/; runs/signoff.csv, which the record check reads, and
+       runs/final.png are unchanged.
    * - Sign-off (``make signoff``)
      - ``SIGNOFF PASS``: 29 checks passed, 5 not applicable (nothing frozen,
        no antenna rules in the kit, no rebuilt view, no hardened macro, no
