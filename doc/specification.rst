@@ -388,3 +388,80 @@ later, must match the model and the plan, and ``ISSUE_CYCLES`` and
 ``STALL_CYCLES`` are read while the traffic runs. The run prints the minimum,
 maximum and total issue and stall cycles per packet as ``FIGURE branch_*``
 lines.
+
+The testbench has twelve runs, each compared with the model in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - Sustained workload, ``FIGURE mpps``, counters read while traffic runs
+   * - ``test=interlock``
+     - The stall before each bundle of a program, writes at the window edge,
+       packets back to back, reads beside pending writes in every group and
+       at every place in a group (no stall), single-byte writes read by the
+       next bundle through each read slot, and the branch workload
+   * - ``test=redirect``
+     - Branches and END with a stall at each position, port accesses in each
+       delay slot, nested controls, a loop
+   * - ``test=backpressure``
+     - Ready toggling, random and held on each output, and the context that
+       takes the next window released or half copied under every combination
+       of ``hdr_in_valid`` and the two readies, in both contexts
+   * - ``test=port``
+     - Staging rules, unmapped addresses, the idle bit while one output path
+       is still full, accesses of every kind in traffic at offsets of -8 to 8
+       cycles to lookups and redirects, and requests held after the
+       acknowledge
+   * - ``test=reset``
+     - Each reset alone and together in traffic with an access after it, each
+       reset in each cycle of a transfer, a CONTROL read with the core reset in
+       each cycle around its acknowledge, the redirect register through a core
+       reset, and resets in test mode
+   * - ``test=run``
+     - The run bit cleared and set at each offset to a first beat
+   * - ``test=invalid``
+     - Types with no valid entry alone, in pairs and under backpressure, and
+       status bit 2 read in each cycle around the END that passes over one
+   * - ``test=metadata``
+     - Registers that a program does not write
+   * - ``test=bytes``
+     - Byte order and slot arithmetic, each bit of the word as the only
+       difference in each compare slot under full and alternate-bit masks,
+       and every offset through every read slot and both modify slots with
+       each window also sent inverted
+   * - ``test=random`` (two seeds)
+     - Random programs with forward branches, random readiness and a core
+       reset in traffic
+
+In every run the host checks that ``cfg_rdata`` is zero after each write that
+reaches the core and unchanged after a staged write.
+
+The mutants check was run on its default draw and on seeds 1 to 8 (record:
+Mutants of nine draws). These survivors cannot be caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - Bit 7 of a word select's offset in ``modify_slot`` or ``compare_slot``
+       (default 11, seed 1 13)
+     - Verilator cuts the offset to the 7 bits that a 128-bit row needs
+   * - ``!write_valid`` stuck at 1 in ``idle`` (seed 2, 12)
+     - A bundle in write-back belongs to a context that is not empty (proved)
+   * - ``running`` stuck at 0 in ``idle_skip`` (seed 1, 98)
+     - While fetch runs, the context whose turn it is is not ready (proved)
+   * - ``staged_second`` stuck at 1 in the high load of context 0 (seed 4,
+       109)
+     - Nothing reads a context between its two beats (proved)
+   * - Capture condition of ``access_data`` inverted (seed 3, 97)
+     - Address and data are held from the request edge until the access, and
+       ``cfg_clk`` is at least four times slower than ``core_clk``
+   * - Reset of ``write_valid`` lost (seed 5, 91)
+     - Shows only with a core reset of one cycle, shorter than the minimum
+   * - ``cfg_rdata`` loaded in every cycle of a transfer (seed 7, 90)
+     - Changes ``cfg_rdata`` only while ``cfg_ack`` is low, which the
+       interface leaves open

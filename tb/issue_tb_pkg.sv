@@ -248,20 +248,115 @@ package issue_tb_pkg;
   // back in place, XORed, with modify slot k mod 2. Every start offset is read by the
   // given slots and every byte is written by both modify slots, and each write feeds the
   // next bundle's read after the interlock stall.
-  function automatic bundle_list_t sweep_program(int rotation, int row);
+  // With parity 1 the modify slots swap, and the other slot points four bytes ahead
+  // with no byte enabled.
+  function automatic bundle_list_t sweep_program(int rotation, int row, int parity = 0);
     bundle_list_t bundles;
     for (int k = 0; k < 128; k++) begin
       bundle_t bundle = nop(row);
       int      slot = (k + rotation) % 3;
+      int      modify = (k + parity) % 2;
       bundle.read[slot] = read_bytes(k, 4);
-      bundle.modify[k % 2] = modify_bytes(k, 4'b1111, OPERATION_XOR, slot);
-      bundle.modify_select[k % 2] = words(k % 4, 0);
+      bundle.modify[modify] = modify_bytes(k, 4'b1111, OPERATION_XOR, slot);
+      bundle.modify_select[modify] = words(k % 4, 0);
+      if (parity) begin
+        bundle.modify[1 - modify] = modify_bytes((k + 4) % 128, 4'b0000, OPERATION_XOR, slot);
+        bundle.modify_select[1 - modify] = words((k + 1) % 4, 0);
+      end
       bundles.push_back(bundle);
     end
     bundles.push_back(end_bundle(row));
     bundles.push_back(nop(row));
     bundles.push_back(nop(row));
     bundles.push_back(nop(row));
+    return bundles;
+  endfunction
+
+  // Bundle k writes byte k alone, with byte enable k mod 4, and reads byte k - 1 with read
+  // slot (k + rotation) mod 3, one cycle after the bundle before has written it. Each read
+  // byte is then the only pending one, so the read range and both pending masks are
+  // tested one byte and one slot at a time, and each write is the only one in its group.
+  function automatic bundle_list_t single_byte_program(int rotation, int row);
+    bundle_list_t bundles;
+    for (int k = 0; k < 128; k++) begin
+      bundle_t bundle = nop(row);
+      int      slot = (k + rotation) % 3;
+      int      lane = k % 4;
+      int      modify = (k / 4) % 2;
+      if (k > 0)
+        bundle.read[slot] = read_bytes(k - 1, 1);
+      bundle.modify[modify] = modify_bytes(k - lane, 4'(1 << lane), OPERATION_XOR, slot);
+      bundle.modify_select[modify] = words((k + rotation) % 4, 0);
+      bundles.push_back(bundle);
+    end
+    bundles.push_back(end_bundle(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    return bundles;
+  endfunction
+
+  // Reads that must not stall. For each place p within an 8-byte group, every bundle
+  // reads byte p of three groups with its three slots, while the two bundles before it
+  // write four bytes from byte p of three other groups. Then, in each group, a read of
+  // byte 0 and of byte 4 beside writes of the rest of the group. A read range with a
+  // stray byte anywhere in the window stalls.
+  function automatic bundle_list_t disjoint_program(int groups, int row);
+    bundle_list_t bundles;
+    bundle_t      bundle;
+    for (int place = 0; place < 8; place++)
+      for (int i = 0; i < groups + 2; i++) begin
+        bundle = nop(row);
+        for (int s = 0; s < 3; s++)
+          bundle.read[s] = read_bytes(8 * ((i + s) % groups) + place, 1);
+        for (int m = 0; m < 2; m++) begin
+          bundle.modify[m] = modify_bytes(8 * ((i + 5 + m) % groups) + place, 4'b1111, OPERATION_ADD, m);
+          bundle.modify_select[m] = words(m, 0);
+        end
+        bundles.push_back(bundle);
+      end
+    for (int group = 0; group < groups; group++) begin
+      int slot = group % 3;
+      bundle = nop(row);
+      bundle.modify[0] = modify_bytes(8 * group + 1, 4'b0111, OPERATION_ADD, 3);
+      bundle.modify_select[0] = words(2, 0);
+      bundle.modify[1] = modify_bytes(8 * group + 4, 4'b1111, OPERATION_ADD, 3);
+      bundle.modify_select[1] = words(3, 0);
+      bundles.push_back(bundle);
+      bundle = nop(row);
+      bundle.read[slot] = read_bytes(8 * group, 1);
+      bundles.push_back(bundle);
+      bundle = nop(row);
+      bundle.modify[1] = modify_bytes(8 * group, 4'b1111, OPERATION_XOR, 3);
+      bundle.modify_select[1] = words(1, 0);
+      bundles.push_back(bundle);
+      bundle = nop(row);
+      bundle.read[slot] = read_bytes(8 * group + 4, 1);
+      bundles.push_back(bundle);
+    end
+    bundles.push_back(end_bundle(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    bundles.push_back(nop(row));
+    return bundles;
+  endfunction
+
+  // Sixteen bundles, bundle r comparing bytes 4r to 4r + 3 in all three compare slots
+  // against immediate word 0. Compare slot s takes mask word 1 + (s + role) mod 3, and
+  // bundle r writes the three flags into metadata register r.
+  function automatic bundle_list_t compare_program(int role, int row);
+    bundle_list_t bundles;
+    for (int r = 0; r < 16; r++) begin
+      bundle_t bundle = nop(row);
+      for (int s = 0; s < 3; s++) begin
+        bundle.read[s] = read_bytes(4 * r, 4);
+        bundle.compare_select[s] = words(0, 1 + (s + role) % 3);
+      end
+      bundle.meta[0] = meta_write(r, META_FLAGS);
+      if (r == 12)
+        bundle.control = CONTROL_END;
+      bundles.push_back(bundle);
+    end
     return bundles;
   endfunction
 

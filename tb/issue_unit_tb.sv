@@ -148,6 +148,7 @@ module issue_unit_tb;
   longint core_reset_rise_cycle = 0;
   realtime core_reset_rise_time = 0;
   realtime cfg_reset_rise_time = 0;
+  bit [31:0] rdata_held = 0;
 
   always @(negedge core_rst_n) begin
     core_reset_events++;
@@ -161,6 +162,7 @@ module issue_unit_tb;
 
   always @(negedge cfg_rst_n) begin
     cfg_reset_events++;
+    rdata_held = 0;
     if (model != null)
       model.reset_cfg();
   end
@@ -283,6 +285,13 @@ module issue_unit_tb;
   longint compare_from = 0;
   bit     model_started = 0;
 
+  // Cycles in which the context that the next window goes to is released, or stays with
+  // one output path done and the other not, by {hdr_in_valid, hdr_out_ready, meta_out_ready}
+  bit     release_bins_on = 0;
+  int     release_bins [2][8];
+  int     meta_ahead_bins [2][8];
+  int     header_ahead_bins [2][8];
+
   always @(negedge core_clk) begin : cycle_tick
     longint     cycle;
     bit         in_ready;
@@ -397,7 +406,31 @@ module issue_unit_tb;
         fail($sformatf("meta_out_data changed while meta_out_valid is low\n  seen  %h\n  held  %h",
                        meta_data, model.meta_path.data[255:0]));
     end
-    model.step(source_valid, beat_data, beat_type, header_ready, meta_ready);
+    begin
+      int       next_context;
+      int       order;
+      bit [2:0] combination;
+      bit       header_copied;
+      bit       meta_copied;
+      next_context = model.load_context;
+      order = -1;
+      combination = {source_valid, header_ready, meta_ready};
+      if (release_bins_on && model.run && !model.next_second && model.context_state[next_context] == CONTEXT_HANDED)
+        foreach (model.handed[i])
+          if (model.handed[i] == next_context)
+            order = i;
+      header_copied = order >= 0 && model.header_path.position > order;
+      meta_copied = order >= 0 && model.meta_path.position > order;
+      model.step(source_valid, beat_data, beat_type, header_ready, meta_ready);
+      if (order >= 0) begin
+        if (model.context_state[next_context] == CONTEXT_EMPTY)
+          release_bins[next_context][combination]++;
+        else if (meta_copied && !header_copied)
+          meta_ahead_bins[next_context][combination]++;
+        else if (header_copied && !meta_copied)
+          header_ahead_bins[next_context][combination]++;
+      end
+    end
     if (model.errors != 0)
       fail("the model reports an error");
     last_in_ready = in_ready;
@@ -426,8 +459,12 @@ module issue_unit_tb;
   endtask
 
   // Register port host, four-phase on cfg_clk
-  int transfers = 0;
-  int last_access_id = -1;
+  int      transfers = 0;
+  int      last_access_id = -1;
+  int      planned_access_id = -1;
+  longint  planned_access_cycle = -1;
+  int      hold_limit = 0;
+  int      holds = 0;
 
   task automatic host_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
                                output bit [31:0] read_data, output bit completed, input bit check);
@@ -438,6 +475,7 @@ module issue_unit_tb;
     longint       cfg_events;
     realtime      raise_time;
     int           waited;
+    int           hold;
 
     completed = 0;
     read_data = 0;
@@ -461,8 +499,11 @@ module issue_unit_tb;
     @(posedge cfg_clk);
     exact = to_core && core_rst_n && cfg_rst_n && core_events == core_reset_events && cfg_events == cfg_reset_events &&
             raise_time - core_reset_rise_time > 6 * cfg_period && raise_time - cfg_reset_rise_time > 4 * cfg_period;
-    if (exact)
+    if (exact) begin
       model.schedule(access, core_edges + 3);
+      planned_access_id = access.id;
+      planned_access_cycle = core_edges + 3;
+    end
 
     waited = 0;
     forever begin
@@ -478,6 +519,7 @@ module issue_unit_tb;
     end
     if (cfg_events != cfg_reset_events) begin
       cfg_req = 0;
+      rdata_held = 0;
       while (!cfg_rst_n)
         @(negedge cfg_clk);
       return;
@@ -490,6 +532,23 @@ module issue_unit_tb;
         fail($sformatf("cfg_ack for the read of %h before the access cycle %0d", address, access.cycle));
       else if (check && read_data !== model.read_result[access.id])
         fail($sformatf("read of %h: 0x%h, model 0x%h", address, read_data, model.read_result[access.id]));
+    end else if (to_core && cfg_rdata !== 0) begin
+      fail($sformatf("cfg_rdata 0x%h after the write of %h", cfg_rdata, address));
+    end else if (!to_core && cfg_rdata !== rdata_held) begin
+      fail($sformatf("cfg_rdata 0x%h after the staged write of %h, 0x%h before", cfg_rdata, address, rdata_held));
+    end
+    rdata_held = cfg_rdata;
+
+    // The host may keep the request up after the acknowledge, which must then stay up
+    hold = hold_limit > 0 ? $urandom_range(hold_limit) : 0;
+    if (hold > 0)
+      holds++;
+    repeat (hold) begin
+      @(negedge cfg_clk);
+      if (cfg_events != cfg_reset_events)
+        break;
+      if (!cfg_ack)
+        fail($sformatf("cfg_ack fell while cfg_req was still high, access to %h", address));
     end
     cfg_req = 0;
 
@@ -816,6 +875,9 @@ module issue_unit_tb;
   localparam int CROSS_BASE = 160;
   localparam int ROW_WRITES = 16;
   localparam int ROW_EDGE = 17;
+  localparam int ROW_SINGLE = 19;
+  localparam int DISJOINT_BASE = 170;
+  localparam int SINGLE_BASE = 360;
 
   function automatic bundle_t put_byte(int offset, int word, int row = ROW_WRITES);
     bundle_t bundle = nop(row);
@@ -1005,6 +1067,33 @@ module issue_unit_tb;
     header_ready_mode = READY_ALWAYS;
     recording = 0;
     model.log_issue = 0;
+    check_counters();
+
+    // Reads beside pending writes in other bytes never stall
+    phase("reads beside pending writes");
+    serial_check = 0;
+    load_row(row_of(ROW_SINGLE, 32'h0102_0304, 32'h1020_3040, 32'h0A0B_0C0D, 32'hA0B0_C0D0));
+    bundles = disjoint_program((window_bytes + 7) / 8, ROW_SINGLE);
+    load_program(DISJOINT_BASE, bundles);
+    load_entry(12, DISJOINT_BASE, 1, 12);
+    send(12);
+    send(12);
+    wait_idle();
+    for (int p = last_packet() - 1; p <= last_packet(); p++)
+      expect_packet(p, bundles.size(), 0, "packet of reads beside pending writes");
+
+    // One pending byte at a time, read by each slot in turn
+    phase("single-byte writes and reads");
+    for (int rotation = 0; rotation < 3; rotation++) begin
+      load_program(SINGLE_BASE, single_byte_program(rotation, ROW_SINGLE));
+      load_entry(13, SINGLE_BASE, 1, 13);
+      send(13);
+      send(13);
+      wait_idle();
+      for (int p = last_packet() - 1; p <= last_packet(); p++)
+        expect_packet(p, 132, 2 * (window_bytes < 127 ? window_bytes : 127), "single-byte packet");
+    end
+    serial_check = 1;
     check_counters();
   endtask
 
@@ -1527,6 +1616,58 @@ module issue_unit_tb;
     header_ready_mode = READY_ALWAYS;
     meta_ready_mode = READY_ALWAYS;
 
+    // Windows in pairs with gaps between, and both outputs at random readiness, so that
+    // the context that takes the next window is released, and left with one output path
+    // done, under every combination of hdr_in_valid and the two readies
+    phase("windows in pairs");
+    header_ready_mode = READY_RANDOM;
+    meta_ready_mode = READY_RANDOM;
+    release_bins_on = 1;
+    for (int rate = 0; rate < 5; rate++) begin
+      int header_rates [5] = '{40, 15, 65, 85, 30};
+      int meta_rates [5] = '{40, 65, 15, 30, 85};
+      header_ready_percent = header_rates[rate];
+      meta_ready_percent = meta_rates[rate];
+      for (int i = 0; i < 30; i++) begin
+        send(i % 5 == 3 ? 11 : 1 + i % WORKLOAD_TYPES);
+        send(1 + i % WORKLOAD_TYPES);
+        if (i % 3 == 1)
+          header_hold_until = core_edges + $urandom_range(20, 60);
+        else if (i % 3 == 2)
+          meta_hold_until = core_edges + $urandom_range(20, 60);
+        wait_core($urandom_range(20, 100));
+      end
+      wait_idle(40000);
+    end
+    // Three windows behind one output held for 100 cycles, so that the second stays in
+    // its context with the other path done, then drained with no window waiting. Three
+    // windows change the context that holds the second one each time. Trials 16 to 31 send
+    // four or five windows, so that one waits at the input while the second drains.
+    for (int trial = 0; trial < 48; trial++) begin
+      int windows = trial / 16 == 1 ? 4 + trial % 2 : 3;
+      header_ready_mode = trial < 16 && trial / 4 % 2 == 0 ? READY_ALWAYS : READY_RANDOM;
+      meta_ready_mode = header_ready_mode;
+      header_ready_percent = 50;
+      meta_ready_percent = 50;
+      if (trial / 4 % 2)
+        meta_hold_until = core_edges + 100;
+      else
+        header_hold_until = core_edges + 100;
+      for (int i = 0; i < windows; i++)
+        send(1 + i % WORKLOAD_TYPES);
+      wait_idle();
+    end
+    release_bins_on = 0;
+    header_ready_mode = READY_ALWAYS;
+    meta_ready_mode = READY_ALWAYS;
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 8; c++) begin
+        $display("context %0d, valid %0d, header ready %0d, metadata ready %0d: %0d releases, %0d with metadata ahead, %0d with header ahead",
+                 k, c / 4, (c / 2) % 2, c % 2, release_bins[k][c], meta_ahead_bins[k][c], header_ahead_bins[k][c]);
+        if (release_bins[k][c] == 0 || meta_ahead_bins[k][c] == 0 || header_ahead_bins[k][c] == 0)
+          fail($sformatf("windows in pairs: context %0d, combination %0d of valid and readies left out", k, c));
+      end
+
     // One output held for 60 cycles while the other is ready
     for (int which = 0; which < 2; which++)
       for (int start = 0; start < 40; start += 7) begin
@@ -1550,6 +1691,7 @@ module issue_unit_tb;
   // Register port during traffic
 
   localparam int SPARE_BASE = 300;
+  localparam int REDIRECT_BASE = 240;
 
   task automatic test_port();
       bit [31:0] value;
@@ -1609,7 +1751,32 @@ module issue_unit_tb;
     expect_value(value, 1, "CONTROL");
     check_counters();
 
-    // Accesses of every kind while traffic runs, at drifting offsets to lookups, fetches and redirects
+    // The idle bit stays low while one output path still holds beats of a context that
+    // has already been emptied
+    for (int which = 0; which < 2; which++) begin
+      int waited = 0;
+      if (which == 0)
+        meta_hold_until = core_edges + 600;
+      else
+        header_hold_until = core_edges + 600;
+      send(1);
+      while (waited < 400 && !(model.context_state[0] == CONTEXT_EMPTY && model.context_state[1] == CONTEXT_EMPTY &&
+                               source_queue.size() == 0 && !model.fr_valid && !model.ir_valid &&
+                               (which == 0 ? model.meta_path.full && !model.header_path.full && !model.header_path.staged :
+                                             model.header_path.full && !model.meta_path.full && !model.meta_path.staged))) begin
+        wait_core(1);
+        waited++;
+      end
+      port_read(ADDRESS_STATUS, value);
+      expect_value(value[0], 0, $sformatf("idle bit with the %s output still full", which == 0 ? "metadata" : "header"));
+      wait_idle();
+      port_read(ADDRESS_STATUS, value);
+      expect_value(value[0], 1, "idle bit once both outputs are empty");
+    end
+
+    // Accesses of every kind while traffic runs, at drifting offsets to lookups, fetches and redirects.
+    // The host sometimes keeps its request up for a few cycles after the acknowledge.
+    hold_limit = 4;
     header_ready_mode = READY_RANDOM;
     header_ready_percent = 95;
     source_gap_percent = 25;
@@ -1659,6 +1826,9 @@ module issue_unit_tb;
     wait_idle();
     header_ready_mode = READY_ALWAYS;
     source_gap_percent = 0;
+    hold_limit = 0;
+    if (holds < 100)
+      fail($sformatf("only %0d transfers held their request after the acknowledge", holds));
 
     // Coverage of offsets from -8 to 8 cycles to each event
     foreach (model.instruction_access_log[i]) begin
@@ -1814,6 +1984,90 @@ module issue_unit_tb;
     check_counters();
     restart_traffic(20);
     wait_idle();
+
+    // A read of CONTROL with the core reset falling in each core cycle around its
+    // acknowledge. The cfg_clk side samples the acknowledge and the core-reset flag at the
+    // same edge, through equal synchronizers, and ignores the acknowledge while the flag
+    // is up. The read may therefore return the value from before the reset only when the
+    // first cfg_clk edge after the acknowledge rises comes before the core reset is
+    // applied, that is before the second core_clk edge after the pin falls. Otherwise the
+    // access is made again after the reset and returns the cleared run bit.
+    phase("core reset around a read acknowledge");
+    begin
+      int before_count = 0;
+      int after_count = 0;
+      int window_count = 0;
+      for (int delay = 0; delay < 16; delay++) begin
+        longint  access;
+        longint  fall;
+        realtime ack_edge;
+        bit      old_value;
+        set_run(1);
+        wait_cfg(8);
+        fork
+          port_transfer(0, ADDRESS_CONTROL, 0, value, completed, 0);
+          begin
+            int id = planned_access_id;
+            wait (planned_access_id != id);
+            access = planned_access_cycle;
+            while (core_edges < access - 4 + delay)
+              @(posedge core_clk);
+            to_reset_phase();
+            fall = core_edges;
+            reset_pulse(1, 0);
+          end
+        join
+        ack_edge = cfg_phase + ($floor(((access + 2) * core_period - cfg_phase) / cfg_period) + 1) * cfg_period;
+        old_value = access <= fall && ack_edge < (fall + 2) * core_period;
+        if (old_value)
+          before_count++;
+        else
+          after_count++;
+        if (access <= fall && ack_edge > (fall + 2) * core_period && ack_edge < (fall + 3) * core_period)
+          window_count++;
+        expect_value(completed, 1, "read completed through a core reset");
+        expect_value(value, old_value, $sformatf("CONTROL read in cycle %0d, core reset pin falling in cycle %0d", access, fall));
+        wait_cfg(8);
+      end
+      if (before_count == 0 || after_count == 0 || window_count == 0)
+        fail($sformatf("core reset around a read: %0d reads before, %0d after, %0d with the acknowledge up as the reset is applied",
+                       before_count, after_count, window_count));
+    end
+
+    // The redirect register is cleared by the core reset. A program that runs through
+    // the second delay slot of the END before the reset must not take that END again.
+    phase("redirect through a core reset");
+    begin
+      bundle_list_t tail;
+      load_program(REDIRECT_BASE, pass_program());
+      tail.push_back(nop());
+      tail.push_back(end_bundle());
+      tail.push_back(nop());
+      tail.push_back(nop());
+      tail.push_back(nop());
+      load_program(REDIRECT_BASE + 4, tail);
+      load_entry(52, REDIRECT_BASE, 1, 52);
+      load_entry(53, REDIRECT_BASE + 1, 1, 53);
+      for (int trial = 0; trial < 3; trial++) begin
+        set_run(1);
+        send(52);
+        if (trial == 0)
+          wait_idle();
+        else
+          wait_core(trial == 1 ? 12 : 16);
+        to_reset_phase();
+        reset_pulse(1, 0);
+        wait_cfg(8);
+        model.log_issue = 1;
+        model.issue_log.delete();
+        set_run(1);
+        send(53);
+        wait_idle();
+        model.log_issue = 0;
+        expect_value(model.issue_log.size(), 8, "issues of the program after the reset");
+      end
+    end
+    check_counters();
 
     // Test mode with scan_en low: the pins act at the next edge without the synchronizer,
     // so the outputs are compared through each reset with no cycle left out. The pins
@@ -2033,6 +2287,57 @@ module issue_unit_tb;
     send(2);
     wait_idle();
     check_counters();
+
+    // STATUS read in each cycle around the END that passes over an invalid context. The
+    // END's target is due two cycles after the END issues, and the bit is set at the end
+    // of that cycle, so a read made three or more cycles after the END sees it.
+    phase("invalid-entry bit at an END");
+    model.log_issue = 1;
+    begin
+      bit     offsets_seen [int];
+      longint offset;
+      int     read_wait = 1;
+      status_pass(0, read_wait, offset, status);
+      if (offset < 6)
+        read_wait += (6 - int'(offset) + 7) / 8;
+      for (int delay = 0; delay < 40 && offsets_seen.size() < 9; delay++) begin
+        status_pass(delay, read_wait, offset, status);
+        if (offset >= -3 && offset <= 5) begin
+          offsets_seen[int'(offset)] = 1;
+          expect_value(status[2], offset >= 3, $sformatf("invalid-entry bit read %0d cycles after the END", offset));
+        end
+      end
+      for (int k = -3; k <= 5; k++)
+        if (!offsets_seen.exists(k))
+          fail($sformatf("no STATUS read %0d cycles after an END that passes over an invalid context", k));
+    end
+    model.log_issue = 0;
+    check_counters();
+  endtask
+
+  // A valid packet and an invalid one behind it, started a number of core cycles after a
+  // cfg_clk edge, and a STATUS read a number of cfg_clk cycles after that edge. The
+  // offset is that of the read's access cycle to the issue of the END.
+  task automatic status_pass(int delay, int read_wait, output longint offset, output bit [31:0] status);
+    port_write(ADDRESS_STATUS, 32'h4);
+    wait_idle();
+    model.issue_log.delete();
+    do
+      @(posedge cfg_clk);
+    while (cfg_edges % 4 != 0);
+    fork
+      begin
+        wait_core(delay);
+        send(1);
+        send(20);
+      end
+      begin
+        wait_cfg(read_wait);
+        port_read(ADDRESS_STATUS, status);
+      end
+    join
+    wait_idle();
+    offset = model.access_cycle[last_access_id] - issue_cycle_of(WORKLOAD_BASE + 12);
   endtask
 
   // Metadata registers that a program does not write
@@ -2282,6 +2587,44 @@ module issue_unit_tb;
 
     // Every offset through every read slot and every byte through both modify slots.
     // The programs overwrite bytes 0 to 3, so the serial number check is off.
+    // Masked compares: in each compare slot, each bit of the word is the only one that
+    // differs from the immediate, under the full mask and under alternate-bit masks
+    // that include it or leave it out.
+    phase("compare bits");
+    load_row(row_of(30, 32'h3C5A_96E1, 32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA));
+    for (int role = 0; role < 3; role++) begin
+      load_program(400 + 16 * role, compare_program(role, 30));
+      load_entry(38 + role, 400 + 16 * role, 1, 38 + role);
+    end
+    serial_check = 0;
+    for (int role = 0; role < 3; role++)
+      for (int half = 0; half < 2; half++) begin
+        bit [31:0] masks [4] = '{32'h3C5A_96E1, 32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA};
+        data = random_window(next_serial++);
+        for (int r = 0; r < 16; r++)
+          {data[8*(4*r) +: 8], data[8*(4*r+1) +: 8], data[8*(4*r+2) +: 8], data[8*(4*r+3) +: 8]} =
+            masks[0] ^ (32'h1 << (r + 16 * half));
+        recording = 1;
+        meta_beats.delete();
+        send_data(6'(38 + role), data);
+        wait_idle();
+        recording = 0;
+        if (meta_beats.size() != 2) begin
+          fail("compare packet did not leave");
+          continue;
+        end
+        for (int r = 0; r < 16; r++) begin
+          bit [2:0] flags;
+          for (int slot = 0; slot < 3; slot++)
+            flags[slot] = ((32'h1 << (r + 16 * half)) & masks[1 + (slot + role) % 3]) == 0;
+          expect_value(meta_beats[r / 8].data[32*(r%8) +: 32], flags,
+                       $sformatf("flags with bit %0d different, mask role %0d", r + 16 * half, role));
+        end
+      end
+    serial_check = 1;
+
+    // Every offset through every read slot and every byte through both modify slots, each
+    // window sent as it is and inverted, so every bit is carried both ways
     phase("byte sweep");
     load_row(row_of(29, 32'hFFFF_FFFF, 32'h5AA5_C33C, 32'h0F1E_2D3C, 32'h8001_4002));
     for (int rotation = 0; rotation < 3; rotation++) begin
@@ -2289,12 +2632,25 @@ module issue_unit_tb;
       load_entry(34 + rotation, 132 * rotation, 1, 34 + rotation);
     end
     serial_check = 0;
-    for (int i = 0; i < 6; i++)
-      send(6'(34 + i % 3));
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        data = random_window(next_serial++);
+      send_data(6'(34 + i / 2), i % 2 ? ~data : data);
+    end
     wait_idle();
-    serial_check = 1;
     for (int p = last_packet() - 5; p <= last_packet(); p++)
       expect_packet(p, 132, 2 * (window_bytes - 1), "byte sweep packet");
+
+    // The same with the modify slots swapped, so each writes at every offset
+    load_program(0, sweep_program(0, 29, 1));
+    load_entry(37, 0, 1, 37);
+    data = random_window(next_serial++);
+    send_data(37, data);
+    send_data(37, ~data);
+    wait_idle();
+    serial_check = 1;
+    for (int p = last_packet() - 1; p <= last_packet(); p++)
+      expect_packet(p, 132, 2 * (window_bytes - 1), "byte sweep packet, modify slots swapped");
     check_counters();
   endtask
 
