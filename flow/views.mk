@@ -1,9 +1,9 @@
-# Hand-off views of the final layout in build/views: GDS, netlist, LEF abstract, a Liberty view and a SPEF for
-# each corner, and an SDC for each mode
+# Hand-off views of the final layout in build/views: GDS, netlist, LEF abstract, a late and an early Liberty
+# view and a SPEF for each corner, and an SDC for each mode
 # The rules only read the back end's final database and depend on none of its stages, so a flow script that
 # is newer than the layout never starts a rebuild. Run make gds first.
 
-.PHONY: views views-check views-check-fault
+.PHONY: views views-arcs views-arcs-fault views-check views-check-fault
 VIEWS ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
@@ -29,7 +29,7 @@ views:
 # LEF abstract
 	$(call VIEW_RUN,views_lef,views_lef)
 
-# Liberty view and SPEF of each corner
+# Nominal Liberty view and SPEF of each corner
 # The platform has one set of extraction rules, so the SPEF is the same at every corner.
 	for corner in $(VIEW_CORNERS); do \
 	  $(call VIEW_RUN,views,views_$$corner) CORNERS=$$corner VIEW_CORNER=$$corner $(VIEW_TYPICAL_LIBS) || exit 1; \
@@ -40,16 +40,77 @@ views:
 	$(call VIEW_RUN,views_sdc,views_sdc_func) VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/issue_unit.sdc
 	$(call VIEW_RUN,views_sdc,views_sdc_shift) VIEW_MODE=shift VIEW_SDC=$(CURDIR)/constraints/issue_unit_shift.sdc
 
-# Liberty views against the routed netlist
+	$(MAKE) --no-print-directory views-arcs views-arcs-fault views-check views-check-fault VIEWS=$(VIEWS)
+	ls -l $(VIEWS)
+
+# Late and early Liberty views of each corner, from the nominal view and every port's arcs on the routed netlist
+# The checks get a table over the input transition (ps). The netlist is also timed halfway between those
+# points, where the table is interpolated.
+VIEW_SLEW_INDEX := 0 10 20 40 80 160
+VIEW_SLEWS := 0 10 20 30 40 60 80 120 160
+VIEW_WORK = $(abspath $(VIEWS))/work
+VIEW_LIBERTY = $(PYTHON_EXE) scripts/views_liberty.py
+VIEW_STA = VIEWS_DIR=$(abspath $(VIEWS)) VIEW_RESULTS=$(abspath $(BACKEND_RESULTS)) VIEW_SLEWS="$(VIEW_SLEWS)" \
+	sta -no_splash -exit $(CURDIR)/flow/scripts/views_arcs.tcl
+VIEW_COMPARE = $(VIEW_LIBERTY) compare --case-ports scan_en test_mode
+
+# The netlist sessions of the three corners run side by side, because each reads the SPEF again for every
+# input transition and output load (about 10 minutes at a corner).
+views-arcs:
+	pids=; for corner in $(VIEW_CORNERS); do \
+	  loads=$$($(VIEW_LIBERTY) loads $(VIEW_WORK)/issue_unit_$${corner}_nominal.lib) || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_LOADS="$$loads" VIEW_MODEL=netlist VIEW_OUTPUT=$(VIEW_WORK)/arcs_$${corner}_netlist.tsv \
+	    $(VIEW_STA) > $(VIEW_WORK)/arcs_$${corner}_netlist.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 4 $(VIEW_WORK)/arcs_*_netlist.log; exit 1; fi
+
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) VIEW_RESULTS=$(abspath $(BACKEND_RESULTS)) \
-	    sta -no_splash -exit flow/scripts/views_arcs.tcl > $(VIEWS)/work/arcs_$$corner.log 2>&1 \
-	    || { tail $(VIEWS)/work/arcs_$$corner.log; exit 1; }; \
-	  cat $(VIEWS)/arcs_$$corner.rpt; \
+	  loads=$$($(VIEW_LIBERTY) loads $(VIEW_WORK)/issue_unit_$${corner}_nominal.lib) || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_LOADS="$$loads" VIEW_MODEL=$(VIEW_WORK)/issue_unit_$${corner}_nominal.lib \
+	    VIEW_OUTPUT=$(VIEW_WORK)/arcs_$${corner}_nominal.tsv $(VIEW_STA) > $(VIEW_WORK)/arcs_$${corner}_nominal.log 2>&1 \
+	    || { tail -n 4 $(VIEW_WORK)/arcs_$${corner}_nominal.log; exit 1; }; \
+	  $(VIEW_LIBERTY) correct --nominal $(VIEW_WORK)/issue_unit_$${corner}_nominal.lib \
+	    --netlist $(VIEW_WORK)/arcs_$${corner}_netlist.tsv --view $(VIEW_WORK)/arcs_$${corner}_nominal.tsv \
+	    --late $(VIEWS)/issue_unit_$${corner}_late.lib --early $(VIEWS)/issue_unit_$${corner}_early.lib \
+	    --slew-index "$(VIEW_SLEW_INDEX)" || exit 1; \
+	  for role in late early; do \
+	    VIEW_CORNER=$$corner VIEW_LOADS="$$loads" VIEW_MODEL=$(abspath $(VIEWS))/issue_unit_$${corner}_$$role.lib \
+	      VIEW_OUTPUT=$(VIEW_WORK)/arcs_$${corner}_$$role.tsv $(VIEW_STA) > $(VIEW_WORK)/arcs_$${corner}_$$role.log 2>&1 \
+	      || { tail -n 4 $(VIEW_WORK)/arcs_$${corner}_$$role.log; exit 1; }; \
+	  done; \
+	  $(VIEW_COMPARE) --corner $$corner --netlist $(VIEW_WORK)/arcs_$${corner}_netlist.tsv \
+	    --view nominal nominal $(VIEW_WORK)/issue_unit_$${corner}_nominal.lib $(VIEW_WORK)/arcs_$${corner}_nominal.tsv \
+	    --view $${corner}_late late $(VIEWS)/issue_unit_$${corner}_late.lib $(VIEW_WORK)/arcs_$${corner}_late.tsv \
+	    --view $${corner}_early early $(VIEWS)/issue_unit_$${corner}_early.lib $(VIEW_WORK)/arcs_$${corner}_early.tsv \
+	    --report $(VIEWS)/arcs_$$corner.rpt || exit 1; \
 	done
 
-	$(MAKE) --no-print-directory views-check views-check-fault VIEWS=$(VIEWS)
-	ls -l $(VIEWS)
+# The same comparison on two bad copies of the slow views: one with the late clock-to-output table of
+# hdr_out_valid (rise) lowered by 10 ps, one without the pin hdr_in_data[5]
+views-arcs-fault:
+	@mkdir -p $(VIEW_WORK)/fault
+	$(VIEW_LIBERTY) fault $(VIEWS)/issue_unit_slow_late.lib $(VIEW_WORK)/fault/lowered.lib \
+	  --port hdr_out_valid --kind late --transition rise --lower 10
+	$(VIEW_LIBERTY) fault $(VIEWS)/issue_unit_slow_early.lib $(VIEW_WORK)/fault/pin_dropped.lib --drop 'hdr_in_data[5]'
+	for fault in lowered:late pin_dropped:early; do \
+	  name=$${fault%%:*}; role=$${fault#*:}; \
+	  loads=$$($(VIEW_LIBERTY) loads $(VIEW_WORK)/issue_unit_slow_nominal.lib) || exit 1; \
+	  VIEW_CORNER=slow VIEW_LOADS="$$loads" VIEW_MODEL=$(VIEW_WORK)/fault/$$name.lib VIEW_OUTPUT=$(VIEW_WORK)/fault/$$name.tsv \
+	    $(VIEW_STA) > $(VIEW_WORK)/fault/$$name.log 2>&1 || { tail -n 4 $(VIEW_WORK)/fault/$$name.log; exit 1; }; \
+	  ! $(VIEW_COMPARE) --corner slow --netlist $(VIEW_WORK)/arcs_slow_netlist.tsv \
+	    --view $$name $$role $(VIEW_WORK)/fault/$$name.lib $(VIEW_WORK)/fault/$$name.tsv \
+	    --report $(VIEW_WORK)/fault/$$name.rpt > /dev/null || exit 1; \
+	done
+	grep -q "^FAIL lowered: hdr_out_valid late rise at .* is optimistic by" $(VIEW_WORK)/fault/lowered.rpt
+	! grep "^FAIL lowered: " $(VIEW_WORK)/fault/lowered.rpt | grep -v "hdr_out_valid late rise"
+	grep -q "^ERROR pin_dropped: setup hdr_in_data\[5\] rise at .*: netlist timed, view no table" $(VIEW_WORK)/fault/pin_dropped.rpt
+	@echo "views-arcs-fault: the comparison rejects the slow late view with hdr_out_valid's late rise table 10 ps lower:"
+	@grep "^FAIL" $(VIEW_WORK)/fault/lowered.rpt | head -n 3
+	@tail -n 1 $(VIEW_WORK)/fault/lowered.rpt
+	@echo "views-arcs-fault: and the slow early view without the pin hdr_in_data[5]:"
+	@grep "^ERROR" $(VIEW_WORK)/fault/pin_dropped.rpt | head -n 2
+	@tail -n 1 $(VIEW_WORK)/fault/pin_dropped.rpt
 
 # LEF abstract against the GDS, and the same with one pin moved
 VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --gds $(VIEWS)/issue_unit.gds \

@@ -522,3 +522,553 @@ hold (``hdr_in_valid``) and 50.2 ps on early clock-to-output
 (``hdr_out_valid``); at FF by up to 20.3, 15.3 and 29.7 ps. No compared path
 passes an SRAM. Only the nine ports in the table were compared, bit 0 of each
 bus.
+
+Views of release 1.0.1
+----------------------
+
+Release 1.0's Liberty views were nominal, so a top timed from them could pass
+with a real setup miss at ``hdr_in`` and a real hold miss at the registers that
+take ``hdr_out`` and ``meta_out``. Release 1.0.1 replaces each of them with a
+late and an early view of the same cell ``issue_unit``, made from the same
+routed database (run T's ``6_final.*``, whose checksums did not change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Carries
+   * - ``issue_unit_slow_late.lib``, ``_typical_late.lib``, ``_fast_late.lib``
+     - setup and hold checks, late clock-to-output and late output slew,
+       clock insertion
+   * - ``issue_unit_slow_early.lib``, ``_typical_early.lib``, ``_fast_early.lib``
+     - the same setup and hold checks, early clock-to-output and early
+       output slew, clock insertion
+
+Both views of a corner hold the same checks, so either can serve a setup or a
+hold check on its own. A clock-to-output arc has one delay table in Liberty,
+which is why it needs the two files.
+
+Method
+~~~~~~
+
+We keep ``write_timing_model`` for the structure of the view and correct its
+tables from measurement, because it has no option to keep the derates. The
+nominal view of each corner is written as before (one corner per session, no
+port drivers, ``scan_en`` and ``test_mode`` at 0, source latency 0) into
+``work/``. At every corner it is byte for byte the view of release 1.0.
+
+``flow/scripts/views_arcs.tcl`` then times every port in OpenSTA, once on the
+routed netlist with its SPEF and the derates of the block's constraints (5%
+on cells and nets, 10% on the SRAMs) and once on a view. Each port gets a zero
+port delay on its own clock from the final SDC, and each figure is read as the
+port's slack, rise and fall apart:
+
+- input setup and hold at input transitions of 0, 10, 20, 30, 40, 60, 80, 120
+  and 160 ps;
+- late and early clock-to-output, and the output slew, at no load, at the
+  SDC's 5 fF and at every load of the views' indexes (1.44 to 1474.56 fF);
+- the clock insertion at the registers, from ``report_clock_latency``, for the
+  clock tree arcs.
+
+``scripts/views_liberty.py`` moves each table of the nominal view by the
+measured difference, rounded to 0.01 ps towards the safe side. A check becomes
+a table over the input transition (0, 10, 20, 40, 80 and 160 ps), and the
+netlist is also timed halfway between those points. Wherever a measured point
+falls between two index points and the moved table would still be short of
+the netlist there, both ends of that segment are raised. The comparison then
+times the written views again and holds them to the netlist.
+
+Three things came up on the way:
+
+- OpenSTA keeps the reduced parasitics of a net once its delays are found, so
+  a later ``set_load`` leaves the delay as it was (``cfg_rdata[4]`` at SS kept
+  224.7 ps from 5 fF down to 1.44 fF, and lost its wire delay at 11.52 fF).
+  The netlist session reads the SPEF again after every new load and input
+  transition, which makes it about 10 minutes a corner, so the three corners
+  run side by side.
+- OpenSTA adds an output pin's own capacitance to the load when it looks up
+  the view's table (4.68 fF on ``cfg_rdata[4]``, which ``write_timing_model``
+  gives the pin from the net's own capacitance). The output tables are
+  therefore corrected at each index less that capacitance.
+- The netlist's setup figures grow with the input transition, by up to 6.5 ps
+  at 20 ps and 16.0 ps at 50 ps at SS, and release 1.0's scalar checks could
+  not show it. That is why the checks are now tables.
+
+The output slew tables also take the netlist's slew at the port, which
+includes the wire from the driver. Release 1.0 gave the driver's slew, 11 ps
+faster at 5 fF on ``hdr_out_data`` and 197 ps faster on ``scan_out[5]``, whose
+port hangs on a long wire.
+
+With both libraries read, OpenSTA takes the setup check and the late
+clock-to-output from the ``-max`` library and the hold check and the early
+clock-to-output from the ``-min`` one. We found this with copies of trial SS
+late and early views whose ``hdr_in_valid`` checks were raised by 100 and
+200 ps, read in OpenSTA with propagated clocks (``hdr_in_valid`` rise and
+``hdr_out_valid`` at 5 fF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Libraries read
+     - Setup used
+     - Hold used
+     - Late
+     - Early
+   * - late view alone (checks +100)
+     - 260.81
+     - 235.68
+     - 647.71
+     - 631.86
+   * - early view alone (checks +200)
+     - 360.81
+     - 335.68
+     - 566.14
+     - 551.23
+   * - ``-max`` late, ``-min`` early
+     - 260.81 (late)
+     - 335.68 (early)
+     - 647.71
+     - 551.23
+   * - ``-max`` early, ``-min`` late
+     - 360.81 (early)
+     - 235.68 (late)
+     - 566.14
+     - 631.86
+
+With ideal clocks OpenSTA takes the view's clock insertion
+(``max_clock_tree_path`` late, ``min_clock_tree_path`` early) out of the
+clock-to-output (647.71 less 358.47 gives 289.24 ps). A top-level cell derate
+also scales the view's delay arcs again (late 680.09 ps with 1.05), unless the
+block's cell is set back to 1.0.
+
+Comparison
+~~~~~~~~~~
+
+Every port with an arc is compared at every corner, in the late and the early
+view and in the nominal view, which is release 1.0's, from ``arcs_slow.rpt``,
+``arcs_typical.rpt`` and ``arcs_fast.rpt``. A positive figure is optimism
+(the view lets the top pass by that much more than the netlist does) and a
+negative one pessimism, in ps, worst over rise, fall and every measured point.
+"Before" is release 1.0's view at its own operating point (5 fF, no input
+transition), with the worst over the whole range in parentheses. "After" is
+the worst optimism of the late and the early view, with their worst
+pessimism in parentheses (the checks are in both views, the late
+clock-to-output and slew in the late one, the early ones in the early one).
+Arcs are counted per port, rise and fall, and measured point, in one view;
+each view and corner has 47,048.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Arc
+     - Arcs
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+     - FF before
+     - FF after
+   * - ``hdr_in_*``
+     - setup
+     - 9,342
+     - 35.5 (82.5)
+     - 0.00 (-0.70)
+     - 25.8 (70.4)
+     - 0.00 (-0.78)
+     - 20.3 (58.0)
+     - 0.00 (-0.69)
+   * - ``hdr_out_*``
+     - setup
+     - 18
+     - 22.1 (49.8)
+     - 0.00 (-0.12)
+     - 17.2 (41.6)
+     - 0.00 (-0.11)
+     - 14.6 (35.3)
+     - 0.00 (-0.08)
+   * - ``meta_out_*``
+     - setup
+     - 18
+     - 18.0 (37.9)
+     - 0.00 (-0.41)
+     - 13.7 (31.5)
+     - 0.00 (-0.36)
+     - 11.2 (26.8)
+     - 0.00 (-0.28)
+   * - ``cfg_*``
+     - setup
+     - 900
+     - 12.9 (59.8)
+     - 0.00 (-0.14)
+     - 9.4 (53.7)
+     - 0.00 (-0.09)
+     - 7.5 (45.3)
+     - 0.00 (-0.08)
+   * - ``scan_*``
+     - setup
+     - 162
+     - 27.3 (74.2)
+     - 0.00 (-0.43)
+     - 20.3 (64.7)
+     - 0.00 (-0.40)
+     - 16.5 (54.1)
+     - 0.00 (-0.34)
+   * - resets
+     - setup
+     - 36
+     - 306.1 (333.0)
+     - 0.00 (-0.58)
+     - 237.8 (260.9)
+     - 0.00 (-0.45)
+     - 199.3 (219.0)
+     - 0.00 (-0.36)
+   * - ``hdr_in_*``
+     - hold
+     - 9,342
+     - 28.7 (28.7)
+     - 0.00 (-0.60)
+     - 21.6 (21.6)
+     - 0.00 (-0.66)
+     - 17.6 (17.6)
+     - 0.00 (-0.58)
+   * - ``hdr_out_*``
+     - hold
+     - 18
+     - 23.2 (23.2)
+     - 0.00 (-0.10)
+     - 18.5 (18.5)
+     - 0.00 (-0.09)
+     - 15.4 (15.4)
+     - 0.00 (-0.06)
+   * - ``meta_out_*``
+     - hold
+     - 18
+     - 21.1 (21.1)
+     - 0.00 (-0.40)
+     - 16.4 (16.4)
+     - 0.00 (-0.35)
+     - 13.8 (13.8)
+     - 0.00 (-0.27)
+   * - ``cfg_*``
+     - hold
+     - 900
+     - 13.1 (13.1)
+     - 0.00 (-0.10)
+     - 9.6 (9.6)
+     - 0.00 (-0.07)
+     - 7.7 (7.7)
+     - 0.00 (-0.05)
+   * - ``scan_*``
+     - hold
+     - 162
+     - 27.9 (27.9)
+     - 0.00 (-0.36)
+     - 20.8 (20.8)
+     - 0.00 (-0.33)
+     - 16.9 (16.9)
+     - 0.00 (-0.28)
+   * - ``hdr_in_*``
+     - late clock-to-output
+     - 16
+     - 25.6 (41.8)
+     - 0.00 (-0.18)
+     - 19.2 (30.8)
+     - 0.00 (-0.38)
+     - 15.6 (27.2)
+     - 0.00 (-0.16)
+   * - ``hdr_out_*``
+     - late clock-to-output
+     - 8,208
+     - 31.2 (41.0)
+     - 0.01 (-0.24)
+     - 23.2 (32.0)
+     - 0.00 (-0.21)
+     - 19.0 (28.9)
+     - 0.00 (-0.19)
+   * - ``meta_out_*``
+     - late clock-to-output
+     - 4,112
+     - 27.0 (40.5)
+     - 0.01 (-0.17)
+     - 20.2 (30.2)
+     - 0.00 (-0.24)
+     - 16.3 (25.0)
+     - 0.00 (-0.20)
+   * - ``cfg_*``
+     - late clock-to-output
+     - 528
+     - 12.4 (28.8)
+     - 0.00 (-0.27)
+     - 9.4 (22.5)
+     - 0.00 (-0.16)
+     - 7.8 (21.4)
+     - 0.00 (-0.13)
+   * - ``scan_*``
+     - late clock-to-output
+     - 198
+     - 41.4 (2333.3)
+     - 0.00 (-0.51)
+     - 34.9 (2344.6)
+     - 0.00 (-0.34)
+     - 31.6 (2350.9)
+     - 0.00 (-0.19)
+   * - ``hdr_in_*``
+     - early clock-to-output
+     - 16
+     - 44.3 (45.3)
+     - 0.00 (-0.21)
+     - 32.3 (33.2)
+     - 0.00 (-0.25)
+     - 25.5 (26.4)
+     - 0.00 (-0.14)
+   * - ``hdr_out_*``
+     - early clock-to-output
+     - 8,208
+     - 50.3 (53.6)
+     - 0.02 (-0.22)
+     - 37.7 (39.0)
+     - 0.02 (-0.18)
+     - 30.3 (30.7)
+     - 0.01 (-0.13)
+   * - ``meta_out_*``
+     - early clock-to-output
+     - 4,112
+     - 46.5 (47.0)
+     - 0.02 (-0.14)
+     - 34.8 (35.3)
+     - 0.02 (-0.18)
+     - 27.7 (28.2)
+     - 0.01 (-0.15)
+   * - ``cfg_*``
+     - early clock-to-output
+     - 528
+     - 24.8 (27.5)
+     - 0.01 (-0.20)
+     - 17.9 (19.1)
+     - 0.00 (-0.15)
+     - 14.3 (15.1)
+     - 0.00 (-0.12)
+   * - ``scan_*``
+     - early clock-to-output
+     - 198
+     - 41.9 (47.6)
+     - 0.01 (-0.42)
+     - 30.9 (36.2)
+     - 0.00 (-0.28)
+     - 24.5 (29.8)
+     - 0.00 (-0.17)
+   * - ``hdr_in_*``
+     - late output slew
+     - 16
+     - 14.5 (65.1)
+     - 0.00 (-0.35)
+     - 14.3 (65.2)
+     - 0.00 (-0.47)
+     - 14.3 (65.2)
+     - -0.01 (-0.24)
+   * - ``hdr_out_*``
+     - late output slew
+     - 8,208
+     - 11.2 (71.6)
+     - 0.05 (-0.65)
+     - 11.3 (72.3)
+     - 0.03 (-0.40)
+     - 11.4 (73.9)
+     - 0.02 (-0.37)
+   * - ``meta_out_*``
+     - late output slew
+     - 4,112
+     - 10.1 (53.0)
+     - 0.05 (-0.75)
+     - 9.7 (52.4)
+     - 0.03 (-0.50)
+     - 9.5 (51.8)
+     - 0.02 (-0.34)
+   * - ``cfg_*``
+     - late output slew
+     - 528
+     - 12.1 (73.9)
+     - 0.00 (-0.55)
+     - 12.4 (75.0)
+     - 0.00 (-0.47)
+     - 12.6 (77.2)
+     - 0.01 (-0.37)
+   * - ``scan_*``
+     - late output slew
+     - 198
+     - 197.5 (7184.1)
+     - 0.00 (-1.57)
+     - 201.8 (7210.2)
+     - 0.00 (-0.97)
+     - 203.6 (7225.0)
+     - 0.00 (-0.60)
+   * - ``hdr_in_*``
+     - early output slew
+     - 16
+     - -12.8 (-7.5)
+     - 0.00 (-0.38)
+     - -12.7 (-7.4)
+     - 0.00 (-0.30)
+     - -12.9 (-7.5)
+     - 0.00 (-0.23)
+   * - ``hdr_out_*``
+     - early output slew
+     - 8,208
+     - -0.4 (0.5)
+     - 0.02 (-0.68)
+     - -0.5 (0.3)
+     - 0.02 (-0.49)
+     - -0.4 (0.2)
+     - 0.02 (-0.33)
+   * - ``meta_out_*``
+     - early output slew
+     - 4,112
+     - -0.8 (0.4)
+     - 0.01 (-0.81)
+     - -0.8 (0.2)
+     - 0.01 (-0.47)
+     - -0.6 (0.2)
+     - 0.02 (-0.34)
+   * - ``cfg_*``
+     - early output slew
+     - 528
+     - -0.9 (0.3)
+     - 0.00 (-0.54)
+     - -1.0 (0.2)
+     - 0.00 (-0.44)
+     - -0.7 (0.1)
+     - 0.00 (-0.33)
+   * - ``scan_*``
+     - early output slew
+     - 198
+     - -0.4 (0.7)
+     - 0.00 (-1.47)
+     - -0.6 (0.3)
+     - 0.00 (-0.94)
+     - -0.5 (0.2)
+     - 0.00 (-0.56)
+   * - ``cfg_clk``
+     - clock insertion, max
+     - 2
+     - 5.0 (5.0)
+     - 0.00 (-0.00)
+     - 4.0 (4.0)
+     - 0.00 (-0.00)
+     - 3.6 (3.6)
+     - 0.00 (-0.00)
+   * - ``core_clk``
+     - clock insertion, max
+     - 2
+     - 19.2 (19.2)
+     - 0.00 (-0.00)
+     - 14.6 (14.6)
+     - 0.00 (-0.01)
+     - 12.6 (12.6)
+     - 0.00 (-0.01)
+   * - ``cfg_clk``
+     - clock insertion, min
+     - 2
+     - 3.9 (3.9)
+     - 0.00 (-0.01)
+     - 3.0 (3.0)
+     - 0.00 (-0.00)
+     - 2.5 (2.5)
+     - 0.00 (-0.01)
+   * - ``core_clk``
+     - clock insertion, min
+     - 2
+     - 13.3 (13.3)
+     - 0.00 (-0.01)
+     - 10.2 (10.2)
+     - 0.00 (-0.01)
+     - 8.3 (8.3)
+     - 0.00 (-0.00)
+
+After the correction no arc is optimistic by more than 0.05 ps (an output
+slew at 0 fF, below the first index). The worst pessimism is 0.78 ps on a
+check and 1.57 ps on an output slew (``scan_out[4]`` at 368.64 fF), and no
+arc is over the aim of 2 ps or 1%.
+
+The ports without a compared arc are ``scan_en`` and ``test_mode``, which the
+views hold at 0 by case analysis, and the hold side of ``core_rst_n`` and
+``cfg_rst_n``, whose constraints drop the hold check. The resets' only arc is
+the bound from the pin to the reset synchronizers, which the constraints set
+with ``set_max_delay -ignore_clock_latency``. Release 1.0 wrote it as a setup
+against the clock at the pin, 306 ps optimistic under that bound at SS (the
+clock insertion). The new views carry the bound itself, so a top that times
+the resets as an ordinary setup check gets that much pessimism there. No compared path
+reaches an SRAM, so no figure here rests on the SRAMs' typical-only view.
+
+The worst release 1.0 figures over the range come from the input transition
+(``hdr_in_valid`` setup, 82.5 ps at 160 ps at SS) and from ``scan_out[5]``,
+whose wire makes the netlist 2,333 ps later than the view at 737 fF. At the
+operating point the nine ports of the earlier record were not the worst:
+``hdr_in_data[499]`` hold is 28.7 ps optimistic at SS against 24.9 ps for
+``hdr_in_valid``.
+
+The comparison fails ``make views`` when an arc of a late or early view is
+optimistic by more than 0.5 ps, and when a port, a path or a table is missing
+or a line of a view or a measurement does not parse. ``views-arcs-fault``
+checks this on two bad copies of the SS views:
+
+.. code-block:: text
+
+   views-arcs-fault: the comparison rejects the slow late view with hdr_out_valid's late rise table 10 ps lower:
+   FAIL lowered: hdr_out_valid late rise at 5 fF is optimistic by 9.97 ps (view 637.71 ps)
+   FAIL lowered: hdr_out_valid late rise at 0 fF is optimistic by 9.96 ps (view 620.97 ps)
+   FAIL lowered: hdr_out_valid late rise at 1.44 fF is optimistic by 9.99 ps (view 626.20 ps)
+   FAIL 8 arcs optimistic by more than 0.5 ps in lowered, 0 errors
+   views-arcs-fault: and the slow early view without the pin hdr_in_data[5]:
+   ERROR pin_dropped: setup hdr_in_data[5] rise at 0 ps input transition: netlist timed, view no table
+   ERROR pin_dropped: setup hdr_in_data[5] fall at 0 ps input transition: netlist timed, view no table
+   FAIL 0 arcs optimistic by more than 0.5 ps in pin_dropped, 37 errors
+
+The rule requires the first report to name ``hdr_out_valid late rise`` and no
+other arc, and the second to name the missing pin. An OpenSTA session that
+fails (no path at an output, an unparsed port delay in the SDC, fewer than
+four clock insertion lines) stops ``views-arcs`` as well. Those cases were not
+tried on a bad input.
+
+Run
+~~~
+
+``make views`` ran on the copy of run T's routed database and rebuilt no flow
+stage (``make -n views`` plans only the views' own sessions). The
+checksums of the six ``6_final.*`` files were the same before and after. The
+command and its result::
+
+   make views BACKEND=<copy of run T's back end> VIEWS=<own folder> NUM_CORES=3
+   ...
+   PASS 0 arcs optimistic by more than 0.5 ps in slow_late, slow_early, 0 errors
+   PASS 0 arcs optimistic by more than 0.5 ps in typical_late, typical_early, 0 errors
+   PASS 0 arcs optimistic by more than 0.5 ps in fast_late, fast_early, 0 errors
+   ...
+   PASS .../issue_unit.lef against .../issue_unit.gds
+   views-check-fault: a LEF with hdr_in_data[0] moved up by 0.096 um is rejected:
+   real    21m51.683s
+
+The LEF check gave the same lines as for release 1.0 (1,401 pin names and
+1,445 shapes on M4 to M9). The three netlist sessions took about 10 minutes
+side by side. A first full run of the same rules (25m39s) passed the
+comparison and stopped in ``views-arcs-fault``, whose check still looked for
+the message without the input transition. The message is now matched with
+it, and the report gained its operating-point column and an error for a port
+with no compared arc. A second full run then passed in 22m28s, and the run
+above differs from it only in the name of the nominal view in the reports.
+
+Not covered
+~~~~~~~~~~~
+
+- The clock pins are timed with no input transition, in the writer and in the
+  comparison, so the views do not follow the slew of the top's clock.
+- Input transitions above 160 ps and loads above a table's last index are
+  extrapolated by the top tool and were not compared (16,152 output points a
+  view and corner lie beyond their table's last index).
+- Between the measured points the tables are interpolated. The checks were
+  measured halfway between their index points, the outputs only at the index
+  points, 0 fF and 5 fF.
+- The resets have no removal arc, because their hold check is dropped, and
+  their recovery is written as a setup arc.
+- The views were not read by a top-level flow or by the sign-off command.
+  The probes above read them in OpenSTA only.

@@ -1,4 +1,4 @@
-# Liberty timing view of the final block for one corner (VIEW_CORNER, with CORNERS set to it alone)
+# Nominal Liberty view of the final block for one corner (VIEW_CORNER, with CORNERS set to it alone)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -34,9 +34,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # write_timing_model puts the source latency into the model
 set_clock_latency -source 0 [all_clocks]
 
+# write_timing_model sets the derates aside, so this view is nominal. The late and early views for the top
+# are made from it by scripts/views_liberty.py.
 set corner $::env(VIEW_CORNER)
 write_timing_model -scene [lindex [sta::scenes] 0] -library_name issue_unit_$corner \
-  $::env(VIEWS_DIR)/issue_unit_$corner.lib
+  $work/issue_unit_${corner}_nominal.lib
 
 # Liberty files of this corner, for the comparison against the netlist
 set stream [open $work/libraries_$corner.txt w]

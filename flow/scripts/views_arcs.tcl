@@ -1,34 +1,63 @@
-# Port arcs of the Liberty view against the routed netlist at one corner, both timed in OpenSTA
+# Port arcs at one corner, of the routed netlist (VIEW_MODEL=netlist) or of a Liberty view, as slacks in OpenSTA
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 set results $::env(VIEW_RESULTS)
+set model $::env(VIEW_MODEL)
 set work $views/work
 
-# Arcs compared
-# A check is the setup and hold time at an input, an output the late and early clock-to-output delay.
-set arcs {
-  {hdr_in_data[0] core_clk check}
-  {hdr_in_valid core_clk check}
-  {hdr_out_ready core_clk check}
-  {hdr_out_data[0] core_clk output}
-  {hdr_out_valid core_clk output}
-  {meta_out_data[0] core_clk output}
-  {meta_out_valid core_clk output}
-  {cfg_wdata[0] cfg_clk check}
-  {cfg_rdata[0] cfg_clk output}
+# Ports and their clocks
+# Every data port has a delay on one clock in the final SDC. The ports held by case analysis get no arc.
+set case_ports {scan_en test_mode}
+set stream [open $results/6_final.sdc]
+set port_clock [dict create]
+set port_direction [dict create]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^set_(input|output)_delay } $line -> direction]} continue
+  if {![regexp {^set_\w+ \S+ -clock \[get_clocks \{(\w+)\}\] .*\[get_ports \{([^ \}]+)\}\]$} $line -> clock port]} {
+    error "6_final.sdc: unparsed port delay: $line"
+  }
+  if {[dict exists $port_clock $port] && [dict get $port_clock $port] ne $clock} {
+    error "$port has delays on [dict get $port_clock $port] and $clock"
+  }
+  dict set port_clock $port $clock
+  dict set port_direction $port $direction
+}
+close $stream
+foreach port $case_ports {
+  dict unset port_clock $port
+}
+if {[dict size $port_clock] == 0} {
+  error "6_final.sdc: no port delays"
 }
 
-# The view's own constraints, with each compared port timed from the clock at the block's pin
+# Operating point of the view
+# write_timing_model takes the output load from the SDC and no input transition. The outputs are also timed
+# with no load and at every load of the view's indexes.
+set stream [open $work/model_constraints.sdc]
+set sdc_loads [regexp -all -inline -line {^set_load -pin_load (\S+) } [read $stream]]
+close $stream
+set operating_load [lsort -unique -real [dict values [dict create {*}$sdc_loads]]]
+if {[llength $operating_load] != 1} {
+  error "model_constraints.sdc: expected one output load, found '$operating_load'"
+}
+set operating_load [format %g $operating_load]
+set loads {}
+foreach load [concat 0 $::env(VIEW_LOADS)] {
+  if {[format %g $load] != $operating_load} {
+    lappend loads [format %g $load]
+  }
+}
+set loads [concat $operating_load [lsort -unique -real $loads]]
+
 proc constrain {} {
-  global arcs work
+  global work port_clock port_direction case_ports
   read_sdc $work/model_constraints.sdc
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports $case_ports]
   set_clock_latency -source 0 [all_clocks]
-  foreach arc $arcs {
-    lassign $arc port clock kind
-    if {$kind eq "check"} {
+  dict for {port clock} $port_clock {
+    if {[dict get $port_direction $port] eq "input"} {
       set_input_delay 0 -clock $clock [get_ports $port]
     } else {
       set_output_delay 0 -clock $clock [get_ports $port]
@@ -36,116 +65,163 @@ proc constrain {} {
   }
 }
 
-proc picoseconds {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
-
-# Worst path of one side, or an error where the arc has none
-proc worst_path {port kind side} {
-  set direction [expr {$kind eq "check" ? "-from" : "-to"}]
-  set path_end [lindex [find_timing_paths $direction [get_ports $port] -path_delay $side] 0]
-  if {$path_end eq "" || [$path_end is_unconstrained]} {
-    error "$port: no constrained $side path"
+# Design
+if {$model eq "netlist"} {
+  set stream [open $work/libraries_$corner.txt]
+  set libraries [split [string trim [read $stream]] \n]
+  close $stream
+  foreach library $libraries {
+    read_liberty $library
   }
-  return $path_end
+  read_verilog $results/6_final.v
+  link_design issue_unit
+  read_spef $results/6_final.spef
+  constrain
+} else {
+  # Wrapper around the view, with the ports of the netlist
+  set stream [open $results/6_final.v]
+  set declarations {}
+  set names {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(?:\[[0-9:]+\]\s*)?(\S+)\s*;\s*$} $line -> direction name]} {
+      lappend declarations $line
+      lappend names $name
+    } elseif {[llength $names]} {
+      break
+    }
+  }
+  close $stream
+  set connections {}
+  foreach name $names {
+    lappend connections ".$name\($name\)"
+  }
+  set wrapper $work/view_top_[file rootname [file tail $model]].v
+  set stream [open $wrapper w]
+  puts $stream "module view_top ([join $names {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  issue_unit u_block ([join $connections {, }]);"
+  puts $stream "endmodule"
+  close $stream
+
+  read_liberty $model
+  read_verilog $wrapper
+  link_design view_top
+  constrain
+
+  # A view carries its own margins, so the block's derates must not be applied on top of it.
+  unset_timing_derate
 }
 
-# {port {name value}...}, and the ports whose paths pass an SRAM
-proc measure {} {
-  global arcs
-  set figures {}
-  set through_sram {}
-  foreach arc $arcs {
-    lassign $arc port clock kind
-    foreach side {max min} {
-      set path_end [worst_path $port $kind $side]
-      set arrival [$path_end data_arrival_time]
-      if {$kind eq "output"} {
-        set name [expr {$side eq "max" ? "late" : "early"}]
-        set value $arrival
-      } elseif {$side eq "max"} {
-        set name setup
-        set value [expr {$arrival + [$path_end margin] - [$path_end target_clk_delay]}]
-      } else {
-        set name hold
-        set value [expr {[$path_end target_clk_delay] + [$path_end margin] - $arrival}]
-      }
-      dict set figures $port $name [picoseconds $value]
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} continue
-        if {[string match fakeram7_* [get_property [$pin instance] ref_name]]} {
-          lappend through_sram $port
-        }
+# Slack of one side, empty where the port has no constrained path
+proc slack {port property} {
+  set value [get_property [get_ports $port] $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return [format %.4f $value]
+}
+
+set table [open $::env(VIEW_OUTPUT) w]
+puts $table "# kind port clock transition point value sram"
+puts $table "# The point is the input transition (ps) of a check, the output load (fF) of an output."
+puts $table "# operating load $operating_load"
+
+# Ports whose paths reach an SRAM, whose Liberty is typical only
+set sram_ports {}
+if {$model eq "netlist"} {
+  dict for {port clock} $port_clock {
+    if {[dict get $port_direction $port] eq "input"} {
+      set cells [get_fanout -from [get_ports $port] -flat -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to [get_ports $port] -flat -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      if {[string match fakeram7_* [get_property $cell ref_name]]} {
+        lappend sram_ports $port
+        break
       }
     }
   }
-  return [list $figures [lsort -unique $through_sram]]
 }
 
-# Wrapper around the view, with the ports of the netlist
-set stream [open $results/6_final.v]
-set declarations {}
-set names {}
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*(input|output)\s+(?:\[[0-9:]+\]\s*)?(\S+)\s*;\s*$} $line -> direction name]} {
-    lappend declarations $line
-    lappend names $name
-  } elseif {[llength $names]} {
-    break
+# Input checks at each input transition of VIEW_SLEWS, starting from none
+# A slower input edge moves the data later, which write_timing_model does not see, since it times the
+# inputs with no transition.
+set input_ports {}
+dict for {port clock} $port_clock {
+  if {[dict get $port_direction $port] eq "input"} {
+    lappend input_ports $port
   }
 }
-close $stream
-set connections {}
-foreach name $names {
-  lappend connections ".$name\($name\)"
-}
-set stream [open $work/view_top_$corner.v w]
-puts $stream "module view_top ([join $names {, }]);"
-puts $stream [join $declarations \n]
-puts $stream "  issue_unit u_block ([join $connections {, }]);"
-puts $stream "endmodule"
-close $stream
-
-# Liberty view alone
-# It is timed first: once the netlist is read, its module would stand in for the view's cell of the same name.
-# write_timing_model leaves the derates out of the view, so none is applied to it here either.
-read_liberty $views/issue_unit_$corner.lib
-read_verilog $work/view_top_$corner.v
-link_design view_top
-constrain
-unset_timing_derate
-lassign [measure] view
-
-# Routed netlist, with and without the 5% derates of the constraints
-set stream [open $work/libraries_$corner.txt]
-set libraries [split [string trim [read $stream]] \n]
-close $stream
-foreach library $libraries {
-  read_liberty $library
-}
-read_verilog $results/6_final.v
-link_design issue_unit
-read_spef $results/6_final.spef
-constrain
-lassign [measure] netlist sram_ports
-unset_timing_derate
-lassign [measure] nominal
-
-# Table
-set report [open $views/arcs_$corner.rpt w]
-puts $report "Liberty view issue_unit_$corner.lib against the routed netlist (6_final.v with 6_final.spef), corner $corner"
-puts $report "Netlist: the view's constraints with their 5% derates; nominal: the same without derates. Figures in ps."
-puts $report "An asterisk marks a port whose path passes an SRAM, whose Liberty is typical only (an estimate)."
-puts $report [format "%-18s %-6s %9s %9s %9s %14s %14s" port arc netlist nominal view view-netlist view-nominal]
-foreach arc $arcs {
-  set port [lindex $arc 0]
-  set label [expr {$port in $sram_ports ? "$port*" : $port}]
-  dict for {name value} [dict get $netlist $port] {
-    set nominal_value [dict get $nominal $port $name]
-    set view_value [dict get $view $port $name]
-    puts $report [format "%-18s %-6s %9.1f %9.1f %9.1f %14.1f %14.1f" $label $name $value $nominal_value $view_value \
-      [expr {$view_value - $value}] [expr {$view_value - $nominal_value}]]
+foreach slew [lsort -unique -real $::env(VIEW_SLEWS)] {
+  if {$slew != 0} {
+    set_input_transition $slew [get_ports $input_ports]
+    if {$model eq "netlist"} {
+      read_spef $results/6_final.spef
+    }
+  }
+  foreach port $input_ports {
+    set clock [dict get $port_clock $port]
+    set sram [expr {$port in $sram_ports}]
+    foreach {kind side} {setup max hold min} {
+      foreach transition {rise fall} {
+        set value [slack $port slack_${side}_$transition]
+        if {$value eq ""} {
+          set value -
+        }
+        puts $table [join [list $kind $port $clock $transition [format %g $slew] $value $sram] \t]
+      }
+    }
   }
 }
-close $report
+
+# Clock-to-output at the operating point, then at the other loads
+# OpenSTA keeps the reduced parasitics of a net once its delays are found, so a later set_load leaves the
+# output's delay as it was (cfg_rdata[4] at SS kept 224.7 ps from 5 fF to 1.44 fF). The SPEF is read again after
+# each new load for the netlist. The view has no parasitics.
+foreach load $loads {
+  if {$load != $operating_load} {
+    set_load -pin_load $load [all_outputs]
+    if {$model eq "netlist"} {
+      read_spef $results/6_final.spef
+    }
+  }
+  dict for {port clock} $port_clock {
+    if {[dict get $port_direction $port] ne "output"} continue
+    set sram [expr {$port in $sram_ports}]
+    foreach {kind side} {late max early min} {
+      foreach transition {rise fall} {
+        set value [slack $port slack_${side}_$transition]
+        if {$value eq ""} {
+          error "$port: no constrained $kind path at $load fF"
+        }
+        puts $table [join [list $kind $port $clock $transition $load $value $sram] \t]
+        set slew [get_property [get_ports $port] slew_${side}_$transition]
+        puts $table [join [list slew_$kind $port $clock $transition $load [format %.4f $slew] $sram] \t]
+      }
+    }
+  }
+}
+
+# Clock insertion at the registers, with the derates, for the view's clock tree arcs
+if {$model eq "netlist"} {
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 4
+  set text [sta::redirect_string_end]
+  set found 0
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} continue
+    if {[regexp {^(rise|fall) -> } $line -> transition]} continue
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+      puts $table [join [list tree_max $clock $clock $transition - $late 0] \t]
+      puts $table [join [list tree_min $clock $clock $transition - $early 0] \t]
+      incr found
+    }
+  }
+  if {$found != 4} {
+    error "report_clock_latency: found $found latency lines, expected 4:\n$text"
+  }
+}
+close $table
+puts "[dict size $port_clock] ports at $corner, input transitions $::env(VIEW_SLEWS) ps, loads $loads fF,\
+  [llength $sram_ports] reaching an SRAM"
