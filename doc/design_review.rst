@@ -229,3 +229,51 @@ fix is covered by the check named in the last column.
        35 ps.
      - the sign-off command's port-skew check (runs S and T: 52.7 ps at SS,
        39.2 at TT, 32.3 at FF)
+
+Release findings
+----------------
+
+Release 1.0 was then reviewed as a hand-off: its views against the block's
+own timing, and its testbench against other draws of the sign-off's mutants.
+Both findings were fixed in release 1.0.1 without a change to the RTL or the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The Liberty views were nominal. ``write_timing_model`` sets the
+       block's 5% derates aside and gives a clock-to-output arc its late
+       table only. At SS a top timed from them passed ``hdr_in_valid`` with
+       35.5 ps of setup that the block does not have, and took
+       ``hdr_out_valid`` 50.2 ps later than its early arrival, which hides a
+       hold miss at the editor's registers. Only nine ports had been
+       compared.
+     - serious
+     - A late and an early view per corner, their tables moved by each
+       port's measured difference to the routed netlist with the derates.
+       The comparison covers every port at every corner and fails
+       ``make views`` on an arc more than 0.5 ps optimistic.
+     - ``make views`` on run T's layout, with its fault rule (record Hand-off
+       views, section Views of release 1.0.1)
+   * - V2
+     - The testbench passed the default mutant draw but not others. Seed 5
+       left 5 of 30 survivors (83.3%, the bar is 85%), among them a
+       synchronizer stage of the core-reset flag stuck at 0, a compare bit
+       stuck, a clock-gate enable of one header group stuck and the reset
+       value of the redirect register. Seeds 2 to 4 and 1, 6 to 8 left 1 to 5
+       each.
+     - serious
+     - New checks from the interface document in the existing runs: a
+       CONTROL read with the core reset in each cycle around its
+       acknowledge, read data after writes, every compare bit, single-byte
+       writes and reads beside pending writes, inverted windows and swapped
+       modify slots, and more (specification, section Verification).
+     - the sign-off's mutants check on the default draw and seeds 1 to 8
+       (record Mutants of nine draws)

@@ -5,9 +5,9 @@ These notes are for the owner of the NIC top level, who places 24 copies of
 the issue unit. The ports and registers are specified in the interface
 document (Issue unit interface). The block is handed over as a routed macro
 with the views below, all built by ``make views`` from the final routed
-database into build/views. None of them is kept in the repository. Release
-1.0's views were built from run T, the clean rebuild of commit 92fde68
-(release notes).
+database into build/views. None of them is kept in the repository. The views
+of release 1.0.1 are built from run T's layout, the clean rebuild of commit
+92fde68, which is also release 1.0's (release notes).
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,10 @@ database into build/views. None of them is kept in the repository. Release
      - ``issue_unit.lef``
      - pins, obstructions over the L only, and the L on the overlap layer
    * - Timing
-     - ``issue_unit_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``issue_unit_slow_late.lib``, ``issue_unit_slow_early.lib``, and the
+       same for ``typical`` and ``fast``
      - one corner per session, ``scan_en`` and ``test_mode`` at 0, no port
-       drivers, nominal (see Timing views)
+       drivers, the block's OCV derates included (see Timing views)
    * - Parasitics
      - ``issue_unit_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - one extraction; ASAP7 has one set of extraction rules
@@ -219,12 +220,65 @@ at 100 MHz.
 Timing views
 ------------
 
-The Liberty views carry nominal timing. OpenSTA's ``write_timing_model`` sets
-the 5% derates aside while it builds a view, and a clock-to-output arc has one
-table, taken from the late path, so its early figure equals the late one.
-Against the block's own static timing with the derates, the views are
-optimistic at SS by up to 35.5 ps on port setup, 24.9 ps on port hold and
-50.2 ps on early clock-to-output, and at FF by up to 20.3, 15.3 and 29.7 ps
-(run T's views; the arcs are in the record Hand-off views). A top that derates the block's instance by 5% recovers the late
-clock-to-output figures but not the others, so the top should keep that much
-margin on the block's ports, or time the block from its netlist and SPEF.
+Each corner has a late and an early Liberty view of the cell ``issue_unit``.
+Both carry the block's own timing on the routed netlist with its SPEF and its
+OCV derates (5% on cells and wires, 10% on the SRAMs), so the top must not
+derate the block again. The late view holds the late clock-to-output delays
+and output slews, the early view the early ones. Both hold the same setup and
+hold checks, as tables over the data pin's input transition (0 to 160 ps), and
+the same clock insertion delays. A Liberty clock-to-output arc has one delay
+table, which is why the two are separate files.
+
+The top reads the late view for max analysis and the early view for min
+analysis. In OpenSTA, and in OpenROAD, which uses it:
+
+.. code-block:: tcl
+
+   define_corners slow typical fast
+   read_liberty -corner slow -max issue_unit_slow_late.lib
+   read_liberty -corner slow -min issue_unit_slow_early.lib
+   read_liberty -corner typical -max issue_unit_typical_late.lib
+   read_liberty -corner typical -min issue_unit_typical_early.lib
+   read_liberty -corner fast -max issue_unit_fast_late.lib
+   read_liberty -corner fast -min issue_unit_fast_early.lib
+
+   # The views already carry the block's derates
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */issue_unit]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */issue_unit]
+
+OpenSTA takes the setup check and the late clock-to-output from the ``-max``
+library, and the hold check and the early clock-to-output from the ``-min``
+library. The checks are the same in both views, so a tool that takes a check
+from either library still gets a bounded check. The early clock-to-output is
+only in the early view. With the late view alone, hold at the registers that
+take ``hdr_out`` and ``meta_out`` is optimistic by the spread between the two
+figures (``hdr_out_valid`` at SS and 5 fF: 647.7 ps late, 551.2 ps early).
+
+Time the block with propagated clocks. With ideal clocks OpenSTA takes the
+view's clock insertion (232.4 to 403.9 ps for ``core_clk`` at SS) out of every
+clock-to-output figure. Without the derate lines above, a top-level cell
+derate of 1.05 scales the block's delay arcs a second time (``hdr_out_valid``
+at SS goes from 647.7 to 680.1 ps).
+
+Against the block's own timing, no arc of the views is optimistic by more than
+0.05 ps and none is pessimistic by more than 1.6 ps, at every port and corner,
+for input transitions up to 160 ps and loads up to the last index of each
+output's table (record Hand-off views, section Views of release 1.0.1).
+Release 1.0's nominal views were optimistic at SS by up to 35.5 ps on setup
+and 50.3 ps on early clock-to-output at their operating point, and by 82.5 ps
+on setup at an input transition of 160 ps.
+
+The views leave these out:
+
+- The clock pins were timed with no input transition, so the views do not
+  follow the slew of the top's ``core_clk`` and ``cfg_clk``.
+- Input transitions above 160 ps and loads beyond a table's last index are
+  extrapolated by the top's tool.
+- The resets carry the block's own bound from the pin to the reset
+  synchronizers (``set_max_delay -ignore_clock_latency``, no hold check) as a
+  setup arc. Timed as an ordinary setup check, it is pessimistic by the clock
+  insertion (306 ps at SS).
+- ``scan_en`` and ``test_mode`` have no arcs, since the views hold them at 0.
+  Scan shift is timed from the netlist, the SPEF and ``issue_unit_shift.sdc``.
+- No port's path reaches an SRAM, so no figure of the views rests on the
+  SRAMs' typical-only Liberty.
