@@ -1,6 +1,189 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's routed block with new timing views and a
+stronger testbench. The RTL, the constraints and every file that the flow
+reads are unchanged, so the layout is release 1.0's. The Liberty views of
+1.0 were nominal and optimistic at the ports, and other draws of the
+sign-off's mutants showed the testbench weaker than the default draw did
+(design review, findings V1 and V2).
+
+.. list-table::
+   :header-rows: 0
+
+   * - Release commit
+     - the commit tagged ``v1.0.1``, which differs from f234895 only in
+       README.md, doc/ and runs/ (runs/signoff.csv and runs/final.png
+       unchanged)
+   * - Layout
+     - release 1.0's (run T). Run U rebuilt it from a clean clone of commit
+       766da90, whose flow inputs are those of 92fde68, with an empty
+       build/: the final DEF, netlist and SDC are the same files as run T's,
+       the SPEF differs only in its ``*DATE`` line and the GDS only in the
+       time stamps of its library and structure records. The ``.odb`` files
+       differ in the order of internal records.
+   * - Files changed since 1.0
+     - ``tb/issue_unit_tb.sv``, ``tb/issue_tb_pkg.sv`` (testbench);
+       ``flow/views.mk``, ``flow/scripts/views.tcl``,
+       ``flow/scripts/views_arcs.tcl``, ``scripts/views_liberty.py`` (views,
+       read only by ``make views``); ``.gitignore``; and the documents and
+       records in doc/ and runs/
+   * - Sign-off at the build commit (``make signoff``)
+     - commit f234895, run U's clone: ``SIGNOFF PASS``, 29 checks passed, 5
+       not applicable (nothing frozen, no antenna rules in the kit, no rebuilt
+       view, no hardened macro, no planted fault), lock and record compared;
+       every own check passed (7 passed, 0 failed). All 118 figures equal run
+       T's but the RTL simulation's wall time (record Release 1.0.1).
+   * - Sign-off at the release commit
+     - ``signoff run signoff/issue_unit.toml --release`` on run T's own
+       database, in run U's clone moved to the tagged commit; its verdict is
+       recorded after the tag (record Release 1.0.1)
+   * - Pending rows (signoff/pending)
+     - none
+
+Every figure of release 1.0 below stands, because the layout is the same.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner now has a late and an early Liberty view (``issue_unit_slow_late.lib``
+and ``issue_unit_slow_early.lib``, and the same for ``typical`` and
+``fast``), written from the nominal view with every table moved by the
+measured difference to the routed netlist with the block's derates. The top
+reads the late view for max and the early view for min analysis
+(integration notes, Timing views). ``make views`` compares every port at
+every corner and fails on an arc more than 0.5 ps optimistic; it rejects an
+SS late view whose ``hdr_out_valid`` table was lowered by 10 ps.
+
+Worst optimism of the views against the routed netlist with the block's
+derates, in ps, over every port of ``hdr_in_*``, ``hdr_out_*``,
+``meta_out_*``, ``cfg_*`` and ``scan_*``. Late covers the setup checks and
+the late clock-to-output, early the hold checks and the early
+clock-to-output. Release 1.0 is given at its operating point (5 fF, no input
+transition) and over the measured range (input transitions to 160 ps, every
+load of the tables' indexes). Release 1.0.1's worst pessimism is in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Analysis
+     - 1.0, operating point
+     - 1.0, measured range
+     - 1.0.1
+   * - SS
+     - late
+     - 35.5
+     - 82.5
+     - 0.01 (0.70)
+   * - SS
+     - early
+     - 50.3
+     - 53.6
+     - 0.02 (0.60)
+   * - TT
+     - late
+     - 25.8
+     - 70.4
+     - 0.00 (0.78)
+   * - TT
+     - early
+     - 37.7
+     - 39.0
+     - 0.02 (0.66)
+   * - FF
+     - late
+     - 20.3
+     - 58.0
+     - 0.00 (0.69)
+   * - FF
+     - early
+     - 30.3
+     - 30.7
+     - 0.01 (0.58)
+
+The comparison covers 47,048 arcs per view and corner. Output slews, which
+the table leaves out, are within 0.05 ps optimism and 1.57 ps pessimism
+(record Hand-off views, section Views of release 1.0.1).
+
+Testbench
+~~~~~~~~~
+
+New checks in the existing twelve runs, written from the interface document,
+catch every survivor of the other draws that a test can reach
+(specification, section Verification; record Mutants of nine draws). The
+workload's figures are unchanged. Caught of 30 over all modules and of 20 in
+control logic (bars 85% and 70%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1.0
+     - 1.0.1
+     - Survivors in 1.0.1
+   * - default
+     - 29, 20
+     - 29, 20
+     - 11
+   * - seed 1
+     - 26, 19
+     - 29, 19
+     - 13, 98
+   * - seed 2
+     - 29, 19
+     - 29, 20
+     - 12
+   * - seed 3
+     - 30, 19
+     - 30, 19
+     - 97
+   * - seed 4
+     - 26, 19
+     - 30, 19
+     - 109
+   * - seed 5
+     - 25, 18
+     - 30, 19
+     - 91
+   * - seed 6
+     - 28, 19
+     - 30, 20
+     - none
+   * - seed 7
+     - 29, 19
+     - 30, 19
+     - 90
+   * - seed 8
+     - 26, 20
+     - 30, 20
+     - none
+
+No new test found a fault in the RTL. The survivors left cannot be told apart
+by a test: two are the word-select bit that Verilator cuts, three were
+proved equal to the design in a scratch proof, two rest on the interface's
+rules (the minimum length of a core reset, and a ``cfg_clk`` at least four
+times slower than ``core_clk``), and one changes ``cfg_rdata`` only while
+``cfg_ack`` is low, which the interface leaves open.
+
+Known limits of this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views were written with no transition at the block's clock pins, and
+  were not read by a top-level flow or by the sign-off command. Input
+  transitions above 160 ps and loads past a table's last index were not
+  compared.
+- The resets' arc is the block's own bound to the reset synchronizers,
+  written as a setup arc, which an ordinary setup check reads 306 ps
+  pessimistic at SS.
+- The remaining limits of release 1.0 stand: small margins, typical-only
+  SRAM views, no overlap layer in the kit, the 9,106 hold buffers on scan
+  paths.
+
 Release 1.0
 -----------
 

@@ -192,8 +192,23 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      - 0 (router), 0 (kit rules)
      - 13,187
      - closure.rst
+   * - U
+     - 766da90, clean clone from synthesis; sign-off at f234895
+     - GDS and sign-off run (extracted): SIGNOFF PASS with the release 1.0.1 testbench, every own check passed; identical to run T
+     - +4.7
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 13,187
+     - release_1.0.1.rst
 
 Release 1.0 is run T's layout. On run T's clone, ``make views`` built every
 view and passed its LEF check, and ``signoff run signoff/issue_unit.toml
 --release`` gave SIGNOFF PASS (``runs/excerpts/release_1.0_signoff.txt``;
 views in ``views.rst``, release notes in the release notes document).
+
+Release 1.0.1 is the same layout. Run U rebuilt it and passed the sign-off
+with the release's testbench, and ``make views`` built the late and early
+views from run T's database (records Release 1.0.1, Hand-off views and
+Mutants of nine draws).

@@ -18,7 +18,11 @@ the sign-off (the sign-off command 1.6d, both modes at SS, TT and FF,
 extracted parasitics, lock compared). Run T rebuilt run S's layout (the
 final DEF and netlist are identical files), and every sign-off figure is run
 S's (runs/closure.rst). Release 1.0 is this layout
-(doc/release_notes.rst).
+(doc/release_notes.rst). Release 1.0.1 is the same layout with a stronger
+testbench and new timing views: run U rebuilt it from a clean clone (the
+final DEF and netlist are run T's files) and passed the sign-off with the new
+testbench at commit f234895, with every figure equal to run T's
+(runs/release_1.0.1.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,7 +37,7 @@ S's (runs/closure.rst). Release 1.0 is this layout
 | Scan | 8 chains on core_clk, 1 on cfg_clk | 8 x 770 or 771, 1 x 122; all 6,284 scan flops shift on the final netlist, and a cut chain is caught | `make signoff` (own-scan-shift) |
 | No 256x128 view (exit criterion 2) | none in the netlist or GDS | none: the final netlist and GDS (181 cells) hold only fakeram7_128x64 and fakeram7_64x21 | `make signoff` (own-macros); sign-off (macros) |
 | Four-state reset | no control output unknown after reset | 210 samples, 0 unknown, on the final netlist | `make signoff` (own-xcheck) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; survivor 11 cannot be seen in Verilator (runs/bench_sustained.rst) | sign-off (mutants) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (run U); on the default draw and seeds 1 to 8 at least 29 of 30 and 19 of 20, with 8 survivors that no test written from the interface can catch (runs/mutants.rst) | sign-off (mutants) |
 | Coverage | 90% of lines and branches | 100% of 378 lines and of 213 branches | sign-off (coverage), also in CI |
 | Routing | no overflow, signals on M1 to M7 | global route: no overflow; detailed route: 0 markers, 0 opens, 0 shorts; 627,755 um of wire | sign-off (routing); runs/closure.rst |
 | DRC, LVS | clean | DRC: the kit's deck, 258 rules, on 69 of the die's 345 windows (the sign-off's draw), 0 violations; 70,556 markers in 14 rules that stock blocks break too are not judged. LVS: 0 opens, 0 shorts over 70,973 nets; ASAP7 has no LVS deck, so wires were traced to pins and no device was extracted | sign-off (drc, lvs) |
@@ -42,6 +46,7 @@ S's (runs/closure.rst). Release 1.0 is this layout
 | Clock-pin slew | 60 ps at TT (the sign-off command's ASAP7 bar) | 37.3 ps, 0 of 6,289 clock pins over | sign-off (clocks) |
 | Port registers near the mean arrival | 5% of the period (57.1 ps) | 0 of 1,319 over: worst 52.7 ps at SS, 39.2 at TT, 32.3 at FF | sign-off (clocks) |
 | IR drop | 3% per rail | VDD 1.03% (7.24 mV), VSS 0.74% (5.16 mV) | sign-off (ir) |
+| Hand-off timing views | every arc at least as pessimistic as the block's own timing with its derates | late and early view per corner; at most 0.05 ps optimistic and 1.57 ps pessimistic over every port, 47,048 arcs per view and corner (release 1.0's views: up to 35.5 ps on setup and 50.3 ps on early clock-to-output at SS) | `make views` (comparison and its fault); runs/views.rst |
 | Power | (reported) | 68.9 mW at TT on the sustained workload's activity | sign-off (power) |
 
 Size is judged by the project's own count: the requirements' "about 50,000
@@ -52,15 +57,16 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **signed off**: run T, one `make signoff` from a clean clone
-of commit 92fde68 with an empty build/, gave `SIGNOFF PASS` (29 checks
-passed, lock compared, the record check held to run S's figures) and every
-own check passed: scan shift and its cut-chain fault, four-state reset,
-floorplan, SLVT share and macros (7 passed, 0 failed). signoff/pending is
-empty. `make views` built every hand-off view from run T's layout, and the
-LEF check passed. `signoff run signoff/issue_unit.toml --release` on the same
-clone gave `SIGNOFF PASS` with the release bars. Release 1.0
-(doc/release_notes.rst) is run T's layout with these views.
+The design is **signed off**. Release 1.0.1 (doc/release_notes.rst) is run
+T's layout with the views that `make views` built from it at commit f234895,
+whose comparison passed at every port and corner and rejected a view with
+one table lowered by 10 ps. Run U rebuilt that layout from a clean clone with
+an empty build/ (the final DEF, netlist and SDC are the same files as run
+T's) and, at commit f234895, `make signoff` gave `SIGNOFF PASS` (29 checks
+passed, lock and record compared) with every own check passing: scan shift
+and its cut-chain fault, four-state reset, floorplan, SLVT share and macros
+(7 passed, 0 failed). signoff/pending is empty. Between release 1.0 and
+f234895 only the testbench, the view scripts and the records changed.
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
@@ -79,17 +85,22 @@ Left open or waived, with their reasons:
   hanging its buffer one level up; extracted, it came 52.7 ps early, because
   the estimate prices the removed branch wire at a fraction of its delay
   (runs/closure.rst, run S).
-- The Liberty views are nominal. OpenSTA's `write_timing_model` sets the 5%
-  derates aside, and a clock-to-output arc keeps only its late table, so the
-  views are optimistic at the ports against the block's own timing, at SS by
-  up to 35.5 ps on setup, 24.9 ps on hold and 50.2 ps on early
-  clock-to-output (runs/views.rst; integration notes). This is recorded, not
-  corrected.
+- The Liberty views were timed with no transition at the clock pins, and
+  input transitions above 160 ps and loads past a table's last index were
+  not compared. The resets' arc is the block's own bound to the reset
+  synchronizers, which an ordinary setup check reads 306 ps pessimistic at
+  SS. No top-level flow has read the views (runs/views.rst; integration
+  notes).
 - The sign-off's own notes: its DRC deck ran on 69 of the die's 345 windows;
   equivalence is checked with `scan_en` at 0; ASAP7 has no LVS deck, so LVS
   traces wires to pins without device extraction; every figure through an
   SRAM rests on its typical-only view and is an estimate.
-- Mutant 11 survives (Verilator truncates the index it would change).
+- Mutant 11 of the default draw survives (Verilator truncates the index it
+  would change), as do seven of seeds 1 to 8: one for the same reason, three
+  shown equal to the design by proofs that are not committed, two that rest
+  on the interface's reset length and clock ratio, and one that changes
+  `cfg_rdata` only while `cfg_ack` is low, which the interface leaves open
+  (runs/mutants.rst).
 - The repair after the tree inserts 9,106 hold buffers on scan paths.
 
 The plan's three timing risks on run S's layout, by `make risk-paths` (the
@@ -123,7 +134,7 @@ signoff/issue_unit.toml` is a sign-off.
 | `make scan-shift` | Scan shift simulation through every chain of the placed database |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in four saved stages (extraction; port-register clock balancing and repair; routing of every net; threshold swaps that move no wire); `ECO=0` passes the routed database on unchanged |
 | `make signoff` | GDS, then the sign-off command on it (`signoff run signoff/issue_unit.toml`, both modes, SS, TT and FF) and the own checks on the final netlist and layout: scan shift and its cut-chain fault, four-state reset simulation, floorplan and utilization of the L, SLVT share, no 256x128 view in the netlist or GDS. Each step runs even after a failure; ends on `N passed, N failed`. The sign-off step passes only on `SIGNOFF PASS`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. |
-| `make views` | Hand-off views in build/views from the final layout, without rebuilding it (run `make gds` first): GDS, netlist, LEF abstract (an L, on the overlap layer), Liberty view and SPEF for SS, TT and FF, and an SDC for each mode. The LEF is checked against the GDS, and the check must reject a LEF with one pin moved. |
+| `make views` | Hand-off views in build/views from the final layout, without rebuilding it (run `make gds` first): GDS, netlist, LEF abstract (an L, on the overlap layer), a late and an early Liberty view and a SPEF for SS, TT and FF, and an SDC for each mode. Every port of the Liberty views is compared with the routed netlist, and the comparison must reject a view with one table lowered by 10 ps; the LEF is checked against the GDS, and the check must reject a LEF with one pin moved. About 23 minutes. |
 | `make risk-paths` | Worst setup slack of the plan's three timing risks on the final layout, at each corner (a report) |
 | `make port-skew` | Clock arrival of the port registers against the mean arrival, on any stage's database (`PORT_SKEW_STAGE`, `PORT_SKEW_SPEF`; a report) |
 | `make final-image` | The layout picture runs/final.png from the final database |
