@@ -15,7 +15,7 @@ sign-off's mutants showed the testbench weaker than the default draw did
    :header-rows: 0
 
    * - Release commit
-     - the commit tagged ``v1.0.1``, which differs from f234895 only in
+     - bede79e (tag ``v1.0.1``), which differs from f234895 only in
        README.md, doc/ and runs/ (runs/signoff.csv and runs/final.png
        unchanged)
    * - Layout
@@ -39,8 +39,9 @@ sign-off's mutants showed the testbench weaker than the default draw did
        T's but the RTL simulation's wall time (record Release 1.0.1).
    * - Sign-off at the release commit
      - ``signoff run signoff/issue_unit.toml --release`` on run T's own
-       database, in run U's clone moved to the tagged commit; its verdict is
-       recorded after the tag (record Release 1.0.1)
+       database, in run U's clone at bede79e: ``SIGNOFF PASS`` with the
+       release bars (verdict PASS, release true, nothing left unrun), 29
+       passed; excerpt ``runs/excerpts/release_1.0.1_signoff.txt``
    * - Pending rows (signoff/pending)
      - none
 

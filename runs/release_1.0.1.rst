@@ -79,6 +79,22 @@ the moved pin::
 The six late and early views are the same files as those of the run in the
 working checkout (record Hand-off views, section Views of release 1.0.1).
 
+Release run
+-----------
+
+After the release commit bede79e was tagged ``v1.0.1``, run U's clone was
+moved to it, and ``signoff run signoff/issue_unit.toml --release -j 12``
+ran on run T's own back end (``-D backend=``), the database of release 1.0.
+It gave ``SIGNOFF PASS`` with the release bars (report: verdict PASS,
+release true, nothing left unrun; ``runs/excerpts/release_1.0.1_signoff.txt``)::
+
+   PASS  gatesim      24 of 24 items passed, 578 s
+   PASS  mutants      2 of 2 items passed, 716 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS issue_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run T's, but the RTL simulation's wall time (7.7 s).
+
 Not run
 -------
 

@@ -66,7 +66,9 @@ T's) and, at commit f234895, `make signoff` gave `SIGNOFF PASS` (29 checks
 passed, lock and record compared) with every own check passing: scan shift
 and its cut-chain fault, four-state reset, floorplan, SLVT share and macros
 (7 passed, 0 failed). signoff/pending is empty. Between release 1.0 and
-f234895 only the testbench, the view scripts and the records changed.
+f234895 only the testbench, the view scripts and the records changed. At the
+release commit bede79e (tag `v1.0.1`), `signoff run signoff/issue_unit.toml
+--release` on run T's own database gave `SIGNOFF PASS` with the release bars.
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
