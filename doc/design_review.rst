@@ -276,4 +276,5 @@ layout.
        writes and reads beside pending writes, inverted windows and swapped
        modify slots, and more (specification, section Verification).
      - the sign-off's mutants check on the default draw and seeds 1 to 8
-       (record Mutants of nine draws)
+       (record Mutants of nine draws); ``make proofs`` for four survivors
+       (record Proofs of the survivors)

@@ -171,6 +171,15 @@ rules (the minimum length of a core reset, and a ``cfg_clk`` at least four
 times slower than ``core_clk``), and one changes ``cfg_rdata`` only while
 ``cfg_ack`` is low, which the interface leaves open.
 
+After the tag, commit 6c8dcae added ``make proofs`` and ``make
+proofs-fault`` (``formal/``, ``scripts/proofs.sh``, two patches in
+``tests/faults/`` and the Makefile), which CI runs. They prove the three
+scratch invariants again with both clocks free and prove the seed 3
+survivor as well, which needs no minimum core-reset length and a
+``cfg_clk`` only two times slower (record Proofs of the survivors). No file
+that the flow or the sign-off reads changed, so the layout, the views and
+the verdict of 1.0.1 stand.
+
 Known limits of this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

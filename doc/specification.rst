@@ -440,7 +440,9 @@ In every run the host checks that ``cfg_rdata`` is zero after each write that
 reaches the core and unchanged after a staged write.
 
 The mutants check was run on its default draw and on seeds 1 to 8 (record:
-Mutants of nine draws). These survivors cannot be caught:
+Mutants of nine draws). These survivors cannot be caught. The invariants
+marked as proved are proved by ``make proofs`` (record: Proofs of the
+survivors).
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +460,11 @@ Mutants of nine draws). These survivors cannot be caught:
        109)
      - Nothing reads a context between its two beats (proved)
    * - Capture condition of ``access_data`` inverted (seed 3, 97)
-     - Address and data are held from the request edge until the access, and
-       ``cfg_clk`` is at least four times slower than ``core_clk``
+     - Address and data are held from the request until the access, with any
+       core reset and a ``cfg_clk`` at least two times slower than
+       ``core_clk`` (proved). Only a register-port reset during an odd store
+       write that the core has already seen tells it apart, and the
+       interface does not say which even word that access writes
    * - Reset of ``write_valid`` lost (seed 5, 91)
      - Shows only with a core reset of one cycle, shorter than the minimum
    * - ``cfg_rdata`` loaded in every cycle of a transfer (seed 7, 90)

@@ -395,3 +395,9 @@ counts them as survivors. The ``access_data`` survivor of seed 3 and the
 ``write_valid`` reset survivor of seed 5 rest on the argument above, not on a
 proof. The ``cfg_rdata`` survivor of seed 7 stays until the interface says
 when ``cfg_rdata`` may change.
+
+After release 1.0.1 the proofs were committed as ``make proofs`` and run
+again with both clocks free, and the ``access_data`` survivor of seed 3 was
+proved too, with a register-port reset during the transfer as the one case
+that tells it apart (record: Proofs of the survivors). The ``write_valid``
+reset survivor of seed 5 still rests on the argument above.

@@ -37,7 +37,7 @@ testbench at commit f234895, with every figure equal to run T's
 | Scan | 8 chains on core_clk, 1 on cfg_clk | 8 x 770 or 771, 1 x 122; all 6,284 scan flops shift on the final netlist, and a cut chain is caught | `make signoff` (own-scan-shift) |
 | No 256x128 view (exit criterion 2) | none in the netlist or GDS | none: the final netlist and GDS (181 cells) hold only fakeram7_128x64 and fakeram7_64x21 | `make signoff` (own-macros); sign-off (macros) |
 | Four-state reset | no control output unknown after reset | 210 samples, 0 unknown, on the final netlist | `make signoff` (own-xcheck) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (run U); on the default draw and seeds 1 to 8 at least 29 of 30 and 19 of 20, with 8 survivors that no test written from the interface can catch (runs/mutants.rst) | sign-off (mutants) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control (run U); on the default draw and seeds 1 to 8 at least 29 of 30 and 19 of 20, with 8 survivors that no test written from the interface can catch, four of them proved equal to the design (runs/mutants.rst, runs/proofs.rst) | sign-off (mutants); `make proofs` |
 | Coverage | 90% of lines and branches | 100% of 378 lines and of 213 branches | sign-off (coverage), also in CI |
 | Routing | no overflow, signals on M1 to M7 | global route: no overflow; detailed route: 0 markers, 0 opens, 0 shorts; 627,755 um of wire | sign-off (routing); runs/closure.rst |
 | DRC, LVS | clean | DRC: the kit's deck, 258 rules, on 69 of the die's 345 windows (the sign-off's draw), 0 violations; 70,556 markers in 14 rules that stock blocks break too are not judged. LVS: 0 opens, 0 shorts over 70,973 nets; ASAP7 has no LVS deck, so wires were traced to pins and no device was extracted | sign-off (drc, lvs) |
@@ -98,11 +98,14 @@ Left open or waived, with their reasons:
   traces wires to pins without device extraction; every figure through an
   SRAM rests on its typical-only view and is an estimate.
 - Mutant 11 of the default draw survives (Verilator truncates the index it
-  would change), as do seven of seeds 1 to 8: one for the same reason, three
-  shown equal to the design by proofs that are not committed, two that rest
-  on the interface's reset length and clock ratio, and one that changes
+  would change), as do seven of seeds 1 to 8: one for the same reason, four
+  whose invariants `make proofs` proves (the register-port one with the
+  register-port reset held low after the start, since the interface leaves
+  open what an access caught by that reset writes), one that rests on the
+  interface's minimum core-reset length without a proof, and one that changes
   `cfg_rdata` only while `cfg_ack` is low, which the interface leaves open
-  (runs/mutants.rst).
+  (runs/mutants.rst, runs/proofs.rst). The proofs are on the RTL with
+  `scan_en` at 0.
 - The repair after the tree inserts 9,106 hold buffers on scan paths.
 
 The plan's three timing risks on run S's layout, by `make risk-paths` (the
@@ -120,19 +123,20 @@ from a report, a review or a failing test.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys (with its built-in
-slang front end), Verilator 5, Icarus Verilog and KLayout, with the ASAP7
-platform of the flow. Only `SIGNOFF PASS` from `signoff run
+slang front end), SymbiYosys with ABC, Verilator 5, Icarus Verilog and
+KLayout, with the ASAP7 platform of the flow. Only `SIGNOFF PASS` from `signoff run
 signoff/issue_unit.toml` is a sign-off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | Everything CI runs: sign-off lock, design, bench, mutants and coverage; the four-state reset simulation and its fault; the flow through global placement with its checks and the early sign-off run; every layout check against its fault. Ends on `N passed, N failed`. |
+| `make test` | Everything CI runs: sign-off lock, design, bench, mutants and coverage; the four-state reset simulation and its fault; the survivor proofs and their faults; the flow through global placement with its checks and the early sign-off run; every layout check against its fault. Ends on `N passed, N failed`. |
 | `make signoff-bench` | Sign-off lock, design and bench only (about a minute) |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saved under build/flow/ and rerun only when the content of its inputs changes |
 | `make outline` | Recomputes flow/outline.mk from the synthesized area (fixed at RTL freeze) |
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
+| `make proofs`, `make proofs-fault` | SymbiYosys proofs of the invariants behind the mutants that no test can catch, each with tasks that must reach the states it speaks of; the fault rule runs each proof on a copy of the RTL that breaks its invariant and requires a counterexample (about 1.5 minutes) |
 | `make scan-shift` | Scan shift simulation through every chain of the placed database |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in four saved stages (extraction; port-register clock balancing and repair; routing of every net; threshold swaps that move no wire); `ECO=0` passes the routed database on unchanged |
 | `make signoff` | GDS, then the sign-off command on it (`signoff run signoff/issue_unit.toml`, both modes, SS, TT and FF) and the own checks on the final netlist and layout: scan shift and its cut-chain fault, four-state reset simulation, floorplan and utilization of the L, SLVT share, no 256x128 view in the netlist or GDS. Each step runs even after a failure; ends on `N passed, N failed`. The sign-off step passes only on `SIGNOFF PASS`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. |
