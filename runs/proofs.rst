@@ -161,6 +161,10 @@ every task did not.
 The unit proof took between 33 and 186 s in earlier runs of nearly the same
 checker, the longest with other proofs running beside it.
 
+``make test`` in a fresh clone of commit 091870c, with an empty build/ and
+HOME, passed all seven steps in 18 min 55 s, ``proofs`` in 72 s and
+``proofs-fault`` in 8 s.
+
 Not covered
 -----------
 
