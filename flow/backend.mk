@@ -66,11 +66,12 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route.
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing and electrical ECO on the routed database (ECO=1, the default), in four sessions, each saving its
+# Timing and electrical ECO on the routed database (ECO=1, the default), in five sessions, each saving its
 # result: extraction of the routed wires (eco_extract.tcl, 5_4_eco.spef), repair with the changed nets left
 # unrouted and given new guides (eco.tcl, 5_4_eco.odb), detailed route of every net within its guides, with
-# fill (eco_route.tcl, 5_4_eco_route.odb), and threshold swaps on the worst paths of the rerouted database,
-# which leave every wire in place (eco_vt.tcl, 5_route.odb).
+# fill (eco_route.tcl, 5_4_eco_route.odb), threshold swaps on the worst paths of the rerouted database,
+# which leave every wire in place (eco_vt.tcl, 5_4_eco_vt.odb), and a repair of the endpoints still under
+# small margins on its extraction, which routes only the nets it changed (eco_fix.tcl, 5_route.odb).
 # With ECO=0 the routed database goes on unchanged.
 ECO ?= 1
 ECO_RUN = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
@@ -88,9 +89,14 @@ ifeq ($(ECO),1)
 $(BACKEND_RESULTS)/5_4_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco.odb flow/scripts/eco_route.tcl
 	$(call ECO_RUN,eco_route,5_4_eco_route) ECO_IN=5_4_eco.odb ECO_OUT=5_4_eco_route.odb
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_route.odb flow/scripts/eco_vt.tcl
-	$(call ECO_RUN,eco_vt,5_4_eco_vt) ECO_IN=5_4_eco_route.odb ECO_OUT=5_route.odb \
+$(BACKEND_RESULTS)/5_4_eco_vt.odb: $(BACKEND_RESULTS)/5_4_eco_route.odb flow/scripts/eco_vt.tcl
+	$(call ECO_RUN,eco_vt,5_4_eco_vt) ECO_IN=5_4_eco_route.odb ECO_OUT=5_4_eco_vt.odb \
 	  ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_routed.spef
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_vt.odb flow/scripts/eco_fix.tcl flow/scripts/spef_drop_nets.py
+	$(call ECO_RUN,eco_fix,5_4_eco_fix) ECO_IN=5_4_eco_vt.odb ECO_OUT=5_route.odb \
+	  ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_routed.spef \
+	  ECO_FIX_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_fixed.spef
 	cat $(BACKEND_REPORTS)/5_4_eco.rpt
 else
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb

@@ -1,5 +1,5 @@
 # Timing ECO on the rerouted database: threshold swaps
-# Last of the four ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl, eco_vt.tcl), run by the flow's 'run' step:
+# Fourth of the five ECO steps (eco_extract.tcl, eco.tcl, eco_route.tcl, eco_vt.tcl, eco_fix.tcl), run by the flow's 'run' step:
 #   ECO_IN (rerouted database, in RESULTS_DIR), ECO_SPEF (its extraction, written by eco_route.tcl after
 #   the database), ECO_OUT (database to write), ECO_REPORT (report file, appended to).
 # Setup endpoints within ECO_SETUP_MARGIN (ps) of a miss get the cells of their worst path swapped from LVT
