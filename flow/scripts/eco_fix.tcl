@@ -1,22 +1,33 @@
 # Timing ECO on the rerouted database: the last violations, with the other wires kept
-# Fifth ECO step, after eco_vt.tcl, run by the flow's 'run' step:
-#   ECO_IN (database from eco_vt.tcl, in RESULTS_DIR), ECO_SPEF (extraction of its wires, written by
-#   eco_route.tcl; the threshold swaps move no wire), ECO_OUT (database to write), ECO_REPORT (report file,
-#   appended to), ECO_FIX_SPEF (extraction of the written database).
+# Fifth ECO step, after eco_vt.tcl, run by the flow's 'run' step in two phases (ECO_FIX_PHASE):
+#   pick:   reads ECO_IN (database from eco_vt.tcl, in RESULTS_DIR) with ECO_SPEF (extraction of its wires,
+#           written by eco_route.tcl; the threshold swaps move no wire) and writes 5_4_eco_fix.sdc, the flow's
+#           constraints with each port timed from the sign-off's register for the check (below).
+#   repair: reads ECO_IN with 5_4_eco_fix.sdc and ECO_SPEF, repairs, routes the changed nets and writes ECO_OUT,
+#           with its extraction in ECO_FIX_SPEF; ECO_REPORT is appended to. ECO_FIX_ACCESS names pins that a
+#           previous attempt's router found without an access point (DRT-1231): the nets of their cells are
+#           routed again too (flow/backend.mk runs the phase again with each such pin added).
 # eco_route.tcl routes every net again, clock nets too, so the paths that eco.tcl left at its margins move:
 # on run X the mask table's SRAMs, clocked through the SRAM repeater, went from +15.0 ps of hold at FF on
-# eco.tcl's estimate to -12.1 ps, and a port input into the header output's staging clock gate to -6.1 ps of
-# setup at SS (-2.1 ps after the swaps). This step repairs the endpoints left under its margins on the
-# extraction, with buffers, sizing and hold buffers, and routes only the nets whose pins changed: every other
-# wire stays as routed, so the extraction of the unchanged nets stays valid and the repair's estimate covers
-# only the few nets it touched.
+# eco.tcl's estimate to -12.1 ps, and a port input into the header output's staging clock gate ended at
+# -2.85 ps of setup at SS in the sign-off. This step repairs the endpoints left under its margins on the
+# extraction and routes only the nets whose pins changed: every other wire stays as routed, so the
+# extraction of the unchanged nets stays valid and the repair's estimate covers only the nets it touched.
 #
-# New and resized cells are legalized with the others locked, and with one site of padding on each side, so
-# that no routed pin beside them loses its access points (an ECO route on run N stopped on DRT-1231 at a scan
-# flop beside new cells).
+# Port references: the constraints time each port from the register whose clock arrives nearest the mean
+# (at_mean_arrival). The sign-off times one corner at a time, after its extraction, and picks the register
+# nearest that corner's mean; the flow's sessions read the constraints before any extraction and with both
+# corners loaded. On run X the flow timed hdr_out_ready from a register 10.2 ps earlier at SS than the
+# sign-off's (u_issue_register.execute_fields[95]), and read +7.4 ps where the sign-off read -2.85 ps. The pick
+# phase gives every max delay the register nearest the slow corner's mean and every min delay the one
+# nearest the fast corner's, on the extraction, as the sign-off does at SS and FF.
+#
+# New and resized cells are legalized with the others locked, and with one site of padding on each side.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_IN) 5_route.sdc
+set phase $::env(ECO_FIX_PHASE)
+if {$phase ni {pick repair}} { error "eco_fix: ECO_FIX_PHASE is pick or repair, not $phase" }
+load_design $::env(ECO_IN) [expr {$phase eq "pick" ? "5_route.sdc" : "5_4_eco_fix.sdc"}]
 
 set block [ord::get_db_block]
 set ::eco_scripts [file dirname [file normalize [info script]]]
@@ -33,13 +44,13 @@ proc note {line} {
 set setup_margin [expr {[info exists ::env(ECO_FIX_SETUP_MARGIN)] ? $::env(ECO_FIX_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_FIX_HOLD_MARGIN)] ? $::env(ECO_FIX_HOLD_MARGIN) : 12}]
 
-# Constraints as in the other ECO steps: the scan controls free, so shift paths are repaired too
+# The flow's constraints as written after global route (clocks, port delays, exceptions, no case analysis, so
+# that shift paths are repaired too), with the derates of the shared constraints, which write_sdc leaves out
 set ::clock_tree_built 1
 set here [pwd]
 cd [file dirname [file dirname $::env(BACKEND_SDC)]]
-source $::env(BACKEND_SDC)
+source constraints/issue_unit_common.sdc
 cd $here
-unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 proc read_corners {{changed {}}} {
@@ -112,7 +123,66 @@ proc endpoints_under {tag} {
   }
 }
 
+# The register nearest each corner's mean arrival, as at_mean_arrival picks it with that corner alone loaded
+proc corner_references {} {
+  set picks {}
+  foreach clock [sta::all_clocks] {
+    if {[$clock is_virtual]} continue
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner [dict keys $means] {
+      set ranked {}
+      dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] \
+          [sta::get_full_name $pin]]
+      }
+      if {![llength $ranked]} { error "eco_fix: no register of $name timed at $corner" }
+      dict set picks $name $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    }
+  }
+  return $picks
+}
+
 read_corners
+if {$phase eq "pick"} {
+  source /opt/signoff/sdc.tcl
+  set picks [corner_references]
+  dict for {clock corners} $picks {
+    dict for {corner pin} $corners { note "fix: $clock ports from $pin for [expr {$corner eq {slow} ? {max} : {min}}] delays" }
+  }
+  set handle [open [file join $::env(RESULTS_DIR) 5_route.sdc]]
+  set lines [split [read $handle] \n]
+  close $handle
+  set out [open [file join $::env(RESULTS_DIR) 5_4_eco_fix.sdc] w]
+  set moved 0
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -(max|min) .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> kind clock side pin]} {
+      set pick [dict get $picks $clock [expr {$side eq "max" ? "slow" : "fast"}]]
+      set line [string map [list "\{$pin\}" "\{$pick\}"] $line]
+      incr moved
+    } elseif {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> kind clock pin] && [string first "-add_delay" $line] >= 0} {
+      # A delay for both checks (the resets): one line for each, with its corner's register
+      set clock_words "-clock \[get_clocks \{$clock\}\]"
+      foreach side {max min} corner {slow fast} {
+        set pick [dict get $picks $clock $corner]
+        puts $out [string map [list "\{$pin\}" "\{$pick\}" $clock_words "$clock_words -$side"] $line]
+      }
+      incr moved
+      continue
+    } elseif {[string first "-reference_pin" $line] >= 0} {
+      error "eco_fix: a line with a reference pin that does not parse: $line"
+    }
+    puts $out $line
+  }
+  close $out
+  if {!$moved} { error "eco_fix: no port delay with a reference pin in 5_route.sdc" }
+  note "fix: port delays given the corners' references: $moved"
+  close $report
+  exit
+}
 summary "fix before"
 endpoints_under "fix before"
 
@@ -126,15 +196,73 @@ global_route -start_incremental
 # placement estimate and keeps the extraction of every other net.
 estimate_parasitics -placement
 read_corners
-if {[sta::worst_slack -max] < $setup_margin} {
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
-      -verbose} message]} {
-    note "fix: setup repair stopped: $message"
+# The sign-off holds scan_en and test_mode by case analysis in both modes, so no setup path from them is timed
+# there; here they are free (for the shift paths' hold), and their setup paths are left out of this repair.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+# First, an endpoint under the margin gets a buffer beside a weak driver: on its path, the net whose load pin
+# sees the largest slew, where that slew is over 150 ps and the driver is not a buffer. On run X the staging
+# clock gate's enable came over a 31 fF wire from a NAND2x2, at a 252 ps slew, with 58.9 ps of wire and a
+# 58.7 ps setup time at the gate.
+set buffer_master BUFx4f_ASAP7_75t_SL
+set fixed_nets {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -sort_by_slack -group_path_count 10 \
+    -endpoint_path_count 1] {
+  set worst 0
+  set worst_net ""
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property $previous direction] eq "output"} {
+      set slew [get_property $pin slew_max]
+      set driver_cell [get_property [get_cells -of_objects $previous] ref_name]
+      if {$slew > $worst && ![regexp {^(BUF|INV|HB)} $driver_cell]} {
+        set worst $slew
+        set worst_net [get_full_name [get_nets -of_objects $pin]]
+        set driver $previous
+      }
+    }
+    set previous $pin
   }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {$worst <= 150 || $worst_net eq "" || [lsearch -exact $fixed_nets $worst_net] >= 0} {
+    note [format "fix: %s at %.1f ps, worst slew from a logic driver %.1f ps, no buffer" $endpoint \
+      [get_property $path slack] $worst]
+    continue
+  }
+  set net [$block findNet $worst_net]
+  if {[llength [$net getBTerms]]} {
+    note [format "fix: %s at %.1f ps, slew %.1f ps on %s, a port's net: no buffer" $endpoint \
+      [get_property $path slack] $worst $worst_net]
+    continue
+  }
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set driver_term [$driver_inst findITerm [get_property $driver lib_pin_name]]
+  set count [llength $fixed_nets]
+  set new_net [odb::dbNet_create $block "eco_fix_net_$count"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "eco_fix_buffer_$count"]
+  foreach term [$net getITerms] {
+    if {$term eq $driver_term} continue
+    $term disconnect
+    $term connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend fixed_nets $worst_net
+  note [format "fix: %s at %.1f ps, slew %.1f ps on %s from %s: buffer beside the driver" $endpoint \
+    [get_property $path slack] $worst $worst_net [get_full_name $driver]]
 }
+# Then sizing, threshold and pin swaps: the resizer's own buffering stops on a routed database (RSZ-0074,
+# run X's first try of this step).
+estimate_parasitics -placement
+read_corners [changed_nets $before $block]
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
+estimate_parasitics -placement
 read_corners [changed_nets $before $block]
 repair_timing -hold -hold_margin $hold_margin -verbose
-read_corners [changed_nets $before $block]
 
 # Legalize the new and resized cells only, with a site of padding on each side
 set locked {}
@@ -166,8 +294,36 @@ foreach name $changed {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 note "fix: nets routed again: [llength $changed] ([join [lrange $changed 0 19] { }])"
-read_corners $changed
+# Cells whose pins a previous attempt's router found without an access point: their nets are routed again
+set access_nets {}
+if {[info exists ::env(ECO_FIX_ACCESS)] && [file exists $::env(ECO_FIX_ACCESS)]} {
+  set handle [open $::env(ECO_FIX_ACCESS)]
+  foreach pin_name [split [string trim [read $handle]] \n] {
+    if {$pin_name eq ""} continue
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco_fix: no cell $inst_name (pin $pin_name in $::env(ECO_FIX_ACCESS))" }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend access_nets [$net getName]
+    }
+  }
+  close $handle
+}
+set access_nets [lsort -unique $access_nets]
+note "fix: nets of cells with a pin left without access routed again: [llength $access_nets] ([join $access_nets { }])"
+estimate_parasitics -placement
+read_corners [lsort -unique [concat $changed $access_nets]]
 summary "fix repaired"
+endpoints_under "fix repaired"
+# ECO_FIX_PROBE=1 stops here, before any routing, and writes nothing: for judging the repair on its estimate
+if {[info exists ::env(ECO_FIX_PROBE)] && $::env(ECO_FIX_PROBE)} {
+  close $report
+  exit
+}
 global_route -end_incremental -congestion_iterations 30
 
 # Only the nets without wires are routed; the others keep theirs
