@@ -103,9 +103,9 @@ $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_vt.odb flow/scripts/e
 	for attempt in 1 2 3 4; do \
 	  $(call ECO_RUN,eco_fix,5_4_eco_fix_$$attempt) ECO_FIX_PHASE=repair $(ECO_FIX_ARGS) && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BACKEND_LOGS)/5_4_eco_fix_$$attempt.log \
-	    | tr -d '\\' | tail -n 1); \
+	    | tail -n 1); \
 	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then echo "ECO fix failed (attempt $$attempt)"; exit 1; fi; \
-	  echo "ECO fix attempt $$attempt: no access point at $$pin"; echo "$$pin" >> $(BACKEND_RESULTS)/5_4_eco_fix_access.txt; \
+	  printf "ECO fix attempt %s: no access point at %s\n" $$attempt "$$pin"; printf "%s\n" "$$pin" >> $(BACKEND_RESULTS)/5_4_eco_fix_access.txt; \
 	done
 	test -s $(BACKEND_RESULTS)/5_route.odb
 	cat $(BACKEND_REPORTS)/5_4_eco.rpt

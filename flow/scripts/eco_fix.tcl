@@ -302,6 +302,8 @@ if {[info exists ::env(ECO_FIX_ACCESS)] && [file exists $::env(ECO_FIX_ACCESS)]}
     if {$pin_name eq ""} continue
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] }
     if {$inst eq "NULL"} { error "eco_fix: no cell $inst_name (pin $pin_name in $::env(ECO_FIX_ACCESS))" }
     foreach term [$inst getITerms] {
       set net [$term getNet]
