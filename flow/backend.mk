@@ -94,12 +94,14 @@ $(BACKEND_RESULTS)/5_4_eco_vt.odb: $(BACKEND_RESULTS)/5_4_eco_route.odb flow/scr
 	  ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_routed.spef
 
 # The last repair runs again, up to four times, while its router stops on a pin without an access point
-# (DRT-1231, on a cell beside a new one); each run routes the nets of the cells named so far again as well.
+# (DRT-1231); each run routes the nets of the cells named so far again as well. The pins found stay listed in
+# the build folder, so a later run of this step on the same routed database starts with them (a clean build
+# starts with none).
 ECO_FIX_ARGS = ECO_IN=5_4_eco_vt.odb ECO_OUT=5_route.odb ECO_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_routed.spef \
 	ECO_FIX_SPEF=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_fixed.spef ECO_FIX_ACCESS=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_fix_access.txt
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_vt.odb flow/scripts/eco_fix.tcl flow/scripts/spef_drop_nets.py
 	$(call ECO_RUN,eco_fix,5_4_eco_fix_pick) ECO_FIX_PHASE=pick $(ECO_FIX_ARGS)
-	: > $(BACKEND_RESULTS)/5_4_eco_fix_access.txt
+	touch $(BACKEND_RESULTS)/5_4_eco_fix_access.txt
 	for attempt in 1 2 3 4; do \
 	  $(call ECO_RUN,eco_fix,5_4_eco_fix_$$attempt) ECO_FIX_PHASE=repair $(ECO_FIX_ARGS) && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BACKEND_LOGS)/5_4_eco_fix_$$attempt.log \
