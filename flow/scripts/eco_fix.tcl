@@ -38,12 +38,12 @@ proc note {line} {
   flush $::report
 }
 
-# Margins over the extraction: setup 17 ps at SS, hold 12 ps at FF (the top's 10 ps and 2 ps for the new nets'
-# estimate). Setup: release 1.0 signed off at +4.7 ps, and the repair's estimate of the nets it changes read
-# high: on run X, with a 10 ps margin, the metadata select's path went from -2.1 ps to +10.4 ps on the
-# estimate and came out at +3.0 ps routed (7.4 ps lower), so the margin is 10 ps plus that 7.4 ps, rounded
-# down. Both are far below eco.tcl's 20 ps, because only the repaired nets are routed again.
-set setup_margin [expr {[info exists ::env(ECO_FIX_SETUP_MARGIN)] ? $::env(ECO_FIX_SETUP_MARGIN) : 17}]
+# Margins over the extraction: setup 10 ps at SS, hold 12 ps at FF (the top's 10 ps and 2 ps for the new nets'
+# estimate), far below eco.tcl's 20 ps, because only the repaired nets are routed again. The repair's estimate
+# of the nets it changes reads high on the mask table's read into the metadata select: with a 10 ps margin the
+# path went from -2.1 ps to +10.4 ps on the estimate and +3.0 ps routed (run X2); with 17 ps, to +17.3 ps on
+# the estimate and +0.1 ps routed (run X3), so a larger margin buys nothing there and the margin stays 10 ps.
+set setup_margin [expr {[info exists ::env(ECO_FIX_SETUP_MARGIN)] ? $::env(ECO_FIX_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_FIX_HOLD_MARGIN)] ? $::env(ECO_FIX_HOLD_MARGIN) : 12}]
 
 # The flow's constraints as written after global route (clocks, port delays, exceptions, no case analysis, so
