@@ -183,10 +183,14 @@ the verdict of 1.0.1 stand.
 From commit c19bdc4 on, the flow differs from release 1.0.1's, for release
 1.1 (record Recovery): the scan chains are ordered again along the built
 clock tree, the ECO repairs hold to 15 ps (22 ps behind its own clock
-edits), SRAM clock buffers far from their branch share a repeater, and the
-reorder checks that no functional load changes its driver. No layout built
-from that flow has passed the sign-off yet, so release 1.0.1, built from its
-tag, stays the release; main's head is not a release.
+edits), SRAM clock buffers far from their branch share a repeater, the
+reorder checks that no functional load changes its driver, and a last ECO
+step repairs what the full reroute leaves under 10 ps of setup or 12 ps of
+hold, routing only the nets it changed. Its best layout (run X2, commit
+39a7030) passed the sign-off with 644 hold buffers on scan hops against
+8,957, 62,158 placed cells against 69,977 and 68.83 mW against 68.90 mW,
+but with +3.0 ps of setup at SS against this release's +4.7 ps, so release
+1.0.1, built from its tag, stays the release; main's head is not a release.
 
 Known limits of this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -367,6 +367,10 @@ at FF, before routing and again in the routed block's ECO: the top's 10 ps
 plus what the ECO's reroute was measured to move a hold path (record:
 Recovery). Registers behind the ECO's own clock edits are repaired to 22 ps,
 because the estimate prices those new clock wires until they are routed.
+The ECO's reroute moves every wire, so a last step repairs what it leaves
+under 10 ps of setup at SS or 12 ps of hold at FF on the extraction, with
+each port timed from the register that the sign-off takes as its reference at
+that corner, and routes only the nets it changed (record: Recovery).
 SLVT is kept to at most 25% of cells. Static IR
 drop is at most 3% per rail with 2.0 mW per 128x64 macro and 0.8 mW for the
 64x21.

@@ -224,7 +224,7 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      - recovery.rst
    * - X
      - bdc25c8, clean clone from synthesis
-     - ECO repair (tree check passed; global route -11.5 ps at SS, +14.9 ps hold at FF); stopped before the ECO's reroute, no sign-off
+     - ECO repair (tree check passed; global route -11.5 ps at SS, +14.9 ps hold at FF); stopped before the ECO's reroute
      -
      -
      -
@@ -232,6 +232,36 @@ at SS, TT and FF; WNS and TNS are setup at SS, hold the worst of any corner.
      -
      -
      - recovery.rst
+   * - X1
+     - run X resumed at 2cf007c (documents only)
+     - GDS and sign-off run (extracted): SIGNOFF FAIL on slack alone (27 passed; own checks 6 of 6): setup at SS from ``hdr_out_ready`` into the staging clock gate, hold at FF into the mask table's chip enables after the full reroute
+     - -2.9
+     - -5.0
+     - -12.1 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 12,575
+     - recovery.rst; excerpts/run_X1_signoff.txt
+   * - X2
+     - run X resumed at 39a7030 (ECO fix step)
+     - GDS and sign-off run (extracted): SIGNOFF PASS (28 passed; own checks 7 of 7); 644 hold buffers on scan hops (release 1.0: 8,957), 62,158 placed cells; setup +3.0 ps at SS, below release 1.0's +4.7
+     - +3.0
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 12,575
+     - recovery.rst; excerpts/run_X2_signoff.txt
+   * - X3
+     - run X resumed at 06ca5b7 (setup margin 17 ps in the ECO fix step)
+     - GDS and sign-off run (extracted): SIGNOFF PASS (28 passed; own checks 7 of 7); setup +0.1 ps at SS: the larger margin gained nothing once routed, and the margin went back to 10 ps
+     - +0.1
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 (router), 0 (kit rules)
+     - 12,575
+     - recovery.rst; excerpts/run_X3_signoff.txt
 
 Release 1.0 is run T's layout. On run T's clone, ``make views`` built every
 view and passed its LEF check, and ``signoff run signoff/issue_unit.toml
@@ -243,6 +273,9 @@ with the release's testbench, and ``make views`` built the late and early
 views from run T's database (records Release 1.0.1, Hand-off views and
 Mutants of nine draws).
 
-Runs V to X belong to release 1.1, which is not made: run W's layout failed
-the sign-off on function, and run X, with the fix, was stopped after the
-ECO's repair, before its reroute (record Recovery). Release 1.0.1 stays the release.
+Runs V to X3 belong to release 1.1, which is not made: run W's layout failed
+the sign-off on function; run X, with the fix, passed the sign-off once the
+ECO had its last step (X2), with 644 hold buffers on scan hops against 8,957,
+but with +3.0 ps of setup at SS against release 1.0's +4.7 ps, and a larger
+margin in that step (X3) did worse (record Recovery). Release 1.0.1 stays the
+release.

@@ -452,9 +452,229 @@ extraction (run W: -16.9 and -7.0), balanced the port registers in seven
 rounds to a predicted 33.3 ps, repaired hold to 15 ps with 7 ps more on 233
 register clock pins, and ended at +20.0 ps of setup and +15.0 ps of hold on
 its estimate, with 2,007 nets to route again. Run X was stopped there, at
-12:11, before the ECO's reroute, so that the landing fell between runs: the
-rest of the rebuild (about an hour of rerouting, then fill, GDS and the
-sign-off) did not fit in this session. No sign-off figure of run X exists,
-and release 1.1 is not made. Its finished stages stay in its build folder,
-and ``make signoff`` in a clone of bdc25c8 with that folder as build/ runs
-only the stages whose inputs' content is not yet built.
+12:11, before the ECO's reroute, to land between runs.
+
+Run X resumed: the first sign-off, SIGNOFF FAIL on slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone was brought to commit 2cf007c, which changed only documents,
+and ``make signoff SIGNOFF_FLAGS=--record`` resumed at 12:35 from its saved
+ECO database: the flow's stages keep checksums of their inputs or depend on
+their scripts, and none had changed, so only the ECO's reroute and the later
+stages ran. The reroute reached 0 markers in its seventh pass. On its
+extraction the flow read -6.1 ps of setup at SS and -12.1 ps of hold at FF
+(run U: +6.6 and -1.6), and the threshold swaps took setup to -2.1 ps. The
+sign-off (14:03, ``runs/excerpts/run_X1_signoff.txt``) failed on slack alone,
+with the other 27 checks and the six own checks passing:
+
+- setup at SS in func: -2.85 ps, ``hdr_out_ready`` into the enable of the
+  header output's staging clock gate (2 endpoints);
+- hold at FF in both modes: -12.1 ps, ``issue_control[117]`` into the chip
+  enable of the mask table's ``u_mask_b0_lo`` (and -11.3 ps into
+  ``u_mask_b0_hi``).
+
+Two causes, both read from the paths:
+
+- The full reroute moves every net, clock nets too. The mask table's SRAMs
+  are clocked through the SRAM repeater (59.2 ps at FF, driving four SRAM
+  buffers over long wires), 88 ps after the launching register, and their
+  chip-enable hold went from the ECO's estimate of +15.0 ps to -12.1 ps once
+  routed. Release 1.0's ECO had 20 ps of margin there; the new 15 ps margin
+  was set from the scan hops' measured movement, and these SRAM inputs moved
+  further.
+- The flow's sessions read the constraints before any extraction and with
+  both corners loaded, so ``at_mean_arrival`` picked another reference
+  register for the ports than the sign-off, which picks one corner at a time
+  on its extraction. For ``hdr_out_ready`` the flow's register
+  (``u_header_buffer.u_output.out_data[192]``) was clocked 10.2 ps earlier at
+  SS than the sign-off's (``u_issue_register.execute_fields[95]``), and the
+  flow read +7.4 ps where the sign-off read -2.85 ps. The gate's enable came
+  over a 31 fF wire from a NAND2x2 at a 252 ps slew, with 58.9 ps of wire and
+  a 58.7 ps setup time at the gate.
+
+The ECO's last step
+~~~~~~~~~~~~~~~~~~~
+
+A fifth ECO step (``flow/scripts/eco_fix.tcl``, after the threshold swaps)
+repairs the endpoints left under 10 ps of setup at SS and 12 ps of hold at
+FF on the rerouted database's extraction, and routes only the nets whose
+pins changed, so every other wire and its extraction stay as they were:
+
+- a pick phase writes the flow's constraints with every port's max delay
+  timed from the register nearest the slow corner's mean and every min delay
+  from the one nearest the fast corner's, picked on the extraction as the
+  sign-off does; on run X's database the flow then read -2.9 ps on the
+  staging gate, as the sign-off did, and +11.5 ps of hold on
+  ``cfg_addr[12]`` (sign-off: +11.4);
+- setup paths from ``scan_en`` and ``test_mode``, which the sign-off holds
+  constant in both modes, are left out of the setup repair;
+- an endpoint under the margin gets a buffer beside a weak driver (a logic
+  cell whose load sees over 150 ps of slew), then sizing and threshold
+  swaps without the resizer's buffering (which stopped on RSZ-0074 on the
+  routed database in the first try), then hold repair;
+- the new and resized cells are legalized with every other cell locked and a
+  site of padding on each side;
+- the router stopped twice on a pin without an access point (DRT-1231, an
+  SE pin of ``u_metadata.u_output.staging_data[177]``); the step now runs
+  again, up to four times, with the nets of each such cell routed again too.
+
+The first tries of the step (commits ac2de35, 7adc8a2) stopped on these:
+RSZ-0074 and then DRT-1231, a pin name with escapes taken out, and once a
+trial session of the same step in the same results folder overwrote the
+run's reduced SPEF file mid-run. Each try restarted from the saved database
+of the threshold swaps; only the last (39a7030) made the layout below.
+
+Run X's second sign-off: SIGNOFF PASS, setup short of release 1.0's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 39a7030 the step's first attempt stopped on DRT-1231 at the same
+SE pin, and the second, with that cell's five nets routed again too,
+routed in 26 minutes to 0 markers (the router's passes read 790, 519, 519,
+5, 3, 3 and 0 markers). The step added or changed 11 cells: two buffers
+beside weak drivers (on the staging gate's enable, and on a net of the
+metadata select's path), three hold buffers and six cells resized or
+swapped, and routed 65 nets again. On its extraction the flow read +3.0 ps of setup at SS and +11.1
+ps of hold at FF. ``make signoff SIGNOFF_FLAGS=--record`` (16:35) gave
+``SIGNOFF PASS``: 28 checks passed (the record check wrote the figures and
+compared nothing), 6 not applicable, and all 7 own checks passed
+(``runs/excerpts/run_X2_signoff.txt``). The hold survey of the final layout
+is ``make hold-survey SURVEY_STAGE=6_final SURVEY_SPEF=6_final.spef``.
+
+The layout picture of run X2 is ``runs/final_run_X2.png``
+(``flow/scripts/layout_image.tcl`` on its final database). Before and after,
+from each run's ``report.json`` and final hold survey, written by
+``scripts/release_table.py`` (which stops with status 2, and no table, on a
+report without ``power_mw`` or a survey without its scan-hop line; both were
+tried):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run U)
+     - Run X, second sign-off (39a7030)
+   * - Sign-off verdict
+     - PASS
+     - PASS
+   * - Placed cells
+     - 69,977
+     - 62,158
+   * - Cell area (um2)
+     - 8,791.7
+     - 8,179.9
+   * - Hold buffers, all
+     - 13,375
+     - 5,445
+   * - Hold buffers on scan hops
+     - 8,957
+     - 644
+   * - Hold buffers on functional paths
+     - 4,418
+     - 4,801
+   * - Power at TT, sustained workload (mW)
+     - 68.90
+     - 68.83
+   * - Power without the SRAMs (mW)
+     - 11.77
+     - 11.70
+   * - Clock power (mW)
+     - 3.07
+     - 3.11
+   * - Leakage (mW)
+     - 1.81
+     - 1.81
+   * - Setup, func, SS / TT / FF (ps)
+     - +4.7 / +154.3 / +226.1
+     - +3.0 / +153.9 / +228.1
+   * - Setup, shift, SS / TT / FF (ps)
+     - +242.2 / +446.7 / +552.2
+     - +275.4 / +466.9 / +574.1
+   * - Hold, func, SS / TT / FF (ps)
+     - +31.5 / +22.8 / +12.4
+     - +34.3 / +22.1 / +11.1
+   * - Hold, shift, SS / TT / FF (ps)
+     - +31.5 / +22.8 / +12.4
+     - +34.3 / +22.1 / +11.1
+   * - Port-register skew of core_clk, SS / TT / FF (ps)
+     - 52.7 / 39.2 / 32.3
+     - 34.0 / 24.3 / 24.1
+   * - Clock slew, worst (ps)
+     - 37.3
+     - 53.2
+   * - Static drop on VDD (% of VDD)
+     - 1.034 (7.24 mV)
+     - 1.034 (7.24 mV)
+   * - Wire length (um)
+     - 627,755
+     - 624,772
+   * - Vias
+     - 858,596
+     - 833,586
+   * - Router markers
+     - 0
+     - 0
+   * - DRC violations
+     - 0
+     - 0
+
+
+Against the targets of release 1.1:
+
+- hold buffers on scan hops: 644, at most 1,800 (down 92.8% from 8,957); met;
+- placed cells 62,158 against 69,977, cell area 8,179.9 um2 against 8,791.7;
+  power 68.83 mW against 68.90 mW, and 11.70 mW against 11.77 mW without the
+  SRAMs (the SRAMs' 57.13 mW is the same); all down, met;
+- hold at FF +11.1 ps in both modes (at least +10), port registers 34.0 ps
+  from the mean at SS, 24.3 at TT and 24.1 at FF (at most 52.7), no router
+  marker, DRC and LVS clean, drop 1.034% on VDD (release 1.0's figure), SLVT
+  share and scan shift passing: met;
+- setup at SS in func **+3.0 ps against release 1.0's +4.7 ps: missed by 1.7
+  ps**. The path is the mask table's read into the metadata select
+  (``u_mask_b0_hi`` ``rd_out[5]`` to ``u_metadata.gen_select[1].value[31]``),
+  the same path that global route and the first sign-off named; the fix
+  step's sizing took it to +10.4 ps on its estimate, and the routed wires of
+  the resized cells gave back 7.4 ps.
+
+Other figures that moved: the worst clock-pin slew is 53.2 ps at TT (limit
+60; release 1.0: 37.3), at ``u_header_buffer.u_output.out_data[510]``, a
+header output register on the leaf that the ECO's port-register balancing
+hung behind a new buffer; functional hold buffers went from 4,418 to 4,801;
+wire length fell by 0.5% and vias by 2.9%. The ECO's balancing predicted the
+port registers within 33.3 ps of the mean; the sign-off's extraction gives
+34.0 ps at SS (release 1.0's prediction missed by about 65 ps on one leaf).
+
+Run X3: a larger setup margin in the last step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7.4 ps that the routed wires gave back looked like a measurable bias of
+the repair's estimate, so commit 06ca5b7 set the step's setup margin to
+17 ps (10 ps plus 7.4 ps) and kept the pins found without an access point
+in the build folder, so that the step's first attempt routed the same five
+nets again at once. The step resized or added 22 cells (four buffers beside
+weak drivers, three hold buffers, fifteen cells resized or swapped) and
+routed 104 nets again, reaching +17.3 ps on its estimate; routed (0 markers,
+after 953, 541, 523 and 8), the same path read +0.1 ps at SS on the flow's
+extraction. Its sign-off (``runs/excerpts/run_X3_signoff.txt``) gave
+``SIGNOFF PASS`` with +0.1 ps of setup at SS in func (every other figure
+within 0.3 ps or two cells of run X2's) and all 7 own checks passing. The estimate of the resized cells' nets is not a
+fixed bias: the more the repair sizes on this path, the more the routed
+wires give back, so the margin went back to 10 ps (run X2's flow) at the
+head of main.
+
+What is left
+~~~~~~~~~~~~
+
+Release 1.1 is not made: run X2, the best layout of main's flow, passed the
+sign-off and met every target of the release but setup at SS, +3.0 ps
+against release 1.0's +4.7 ps. Release 1.0.1 stays the release. The path
+that binds is the mask table's read into the metadata select, and its
+cause is the SRAMs' clock: the mask table's SRAMs are clocked through the
+SRAM repeater about 30 ps later than in release 1.0 (at global route,
+``u_mask_b0_lo`` at 474.0 ps at SS, against 444.8 ps for release 1.0's
+worst-path SRAM ``u_mask_b0_hi``), which the sizing of the last ECO step does
+not buy back on routed wires. The probe above that hung the repeaters one level up
+clocked the mask SRAMs 74 ps earlier at the tree; that needs a run from the
+tree, with the SRAMs' input hold and the read paths out of them judged at
+global route, and was not run. Not done for this release, because no layout
+qualified: ``make views``, the LEF comparison with release 1.0
+(``make views-pins``), ``signoff run --release`` and the tag.

@@ -23,8 +23,9 @@ testbench and new timing views: run U rebuilt it from a clean clone (the
 final DEF and netlist are run T's files) and passed the sign-off with the new
 testbench at commit f234895, with every figure equal to run T's
 (runs/release_1.0.1.rst). The flow at the head of main has changed since
-(release 1.1 in work, below); a block built from it is not signed off, and
-no figure in this table comes from it.
+(release 1.1 in work, below); a block built from it passed the sign-off (run
+X2) but misses one of release 1.1's targets and is not released, and no
+figure in this table comes from it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -72,22 +73,42 @@ f234895 only the testbench, the view scripts and the records changed. At the
 release commit bede79e (tag `v1.0.1`), `signoff run signoff/issue_unit.toml
 --release` on run T's own database gave `SIGNOFF PASS` with the release bars.
 
-Release 1.1, in work: it takes out the hold buffers on the scan paths with the
-RTL frozen and only the flow changed (record Recovery, runs/recovery.rst). The
-diagnosis on release 1.0's databases found 8,957 of its 13,375 hold buffers on
-scan hops: the chains, stitched in a snake before the tree existed, change
-clock leaf on 74% of their hops, and the ECO repaired every path to 20 ps. The
-flow now orders the chains again along the built tree before any hold repair,
-repairs hold to 15 ps in the ECO (22 ps behind its own clock edits), and gives
-SRAM clock buffers far from their branch a shared repeater. Run W, a clean
-rebuild at 1b5175e, came out with 624 hold buffers on scan hops and its port
-registers 34.8 ps from the mean at SS, but failed the sign-off on function:
-the reorder had rehooked a buffer that also drove logic at seven chain ends.
-Commit bdc25c8 fixes that and makes the reorder stop on any change to what a
-functional load sees (`make scan-order-check`, `make scan-order-fault`). Run
-X, the clean rebuild at bdc25c8, passed that check, routed to 0 markers and
-was stopped after the ECO's repair, before its reroute, for lack of time, so
-release 1.1 is not made and nothing of it is signed off.
+Release 1.1, in work, is not made: it takes out the hold buffers on the scan
+paths with the RTL frozen and only the flow changed (record Recovery,
+runs/recovery.rst). The diagnosis on release 1.0's databases found 8,957 of
+its 13,375 hold buffers on scan hops: the chains, stitched in a snake before
+the tree existed, change clock leaf on 74% of their hops, and the ECO
+repaired every path to 20 ps. The flow now orders the chains again along the
+built tree before any hold repair, repairs hold to 15 ps in the ECO (22 ps
+behind its own clock edits), gives SRAM clock buffers far from their branch a
+shared repeater, checks that the reorder changes no functional load's driver,
+and ends the ECO with a step that repairs what the full reroute leaves under
+10 ps of setup or 12 ps of hold, with the ports timed from the sign-off's
+reference register at each corner, and routes only the nets it changed.
+
+Run X, a clean clone of bdc25c8 with an empty build/, resumed in the same
+build folder at later commits that changed only the ECO's last stages:
+
+- at 2cf007c (run X1): `SIGNOFF FAIL` on slack alone, -2.85 ps of setup at SS
+  into the header output's staging clock gate and -12.1 ps of hold at FF into
+  the mask table's chip enables;
+- at 39a7030, with the ECO's last step (run X2): `SIGNOFF PASS` (28 passed,
+  lock and record compared) and every own check passing (7 of 7). Hold
+  buffers on scan hops 644 (release 1.0: 8,957; target at most 1,800),
+  placed cells 62,158 (69,977), cell area 8,179.9 um2 (8,791.7), power 68.83
+  mW (68.90; 11.70 mW without the SRAMs against 11.77), hold +11.1 ps at FF,
+  port registers 34.0 ps from the mean at SS (52.7), no router marker, DRC and
+  LVS clean, drop 1.034% as in release 1.0. **Setup at SS is +3.0 ps, short
+  of release 1.0's +4.7 ps**, on the mask table's read into the metadata
+  select, whose SRAM is clocked through the new repeater;
+- at 06ca5b7, the same step with a 17 ps setup margin (run X3): +0.1 ps at
+  SS on the flow's extraction, and `SIGNOFF PASS` with +0.1 ps of setup at
+  SS in the sign-off: the routed wires of the cells it resized gave back what
+  the larger margin bought.
+
+So one target of release 1.1 is missed, and release 1.0.1 stays the
+release; no layout of main's flow has been through `make views` or `signoff
+run --release`. The ECO step's margin is back at 10 ps (run X2's flow).
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
@@ -128,7 +149,8 @@ Left open or waived, with their reasons:
 - Release 1.0.1's layout has 13,375 hold buffers, 8,957 of them on scan hops
   (release 1.0's documents called the tree stage's 9,106 hold buffers, of
   which 5,940 are on scan hops, all "on scan paths"; record Recovery).
-  Release 1.1 is meant to remove most of them and is not finished.
+  Release 1.1's best layout (run X2) has 644 there, but its setup at SS is
+  +3.0 ps against release 1.0's +4.7 ps, so it is not released.
 
 The plan's three timing risks on run S's layout, by `make risk-paths` (the
 flow's own timing at the slow corner, without the sign-off's derates, whose
@@ -160,12 +182,13 @@ signoff/issue_unit.toml` is a sign-off.
 | `make xcheck` | Four-state reset simulation of the RTL in Icarus |
 | `make proofs`, `make proofs-fault` | SymbiYosys proofs of the invariants behind the mutants that no test can catch, each with tasks that must reach the states it speaks of; the fault rule runs each proof on a copy of the RTL that breaks its invariant and requires a counterexample (about 1.5 minutes) |
 | `make scan-shift` | Scan shift simulation through every chain of the placed database |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in four saved stages (extraction; port-register clock balancing and repair; routing of every net; threshold swaps that move no wire); `ECO=0` passes the routed database on unchanged |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Back end to GDS (flow/backend.mk). `make eco` is the ECO on the routed database in five saved stages (extraction; port-register clock balancing and repair; routing of every net; threshold swaps that move no wire; a last repair of what the reroute left under its margins, routing only the nets it changed, run again while its router finds a pin without an access point); `ECO=0` passes the routed database on unchanged |
 | `make signoff` | GDS, then the sign-off command on it (`signoff run signoff/issue_unit.toml`, both modes, SS, TT and FF) and the own checks on the final netlist and layout: scan shift and its cut-chain fault, four-state reset simulation, floorplan and utilization of the L, SLVT share, no 256x128 view in the netlist or GDS. Each step runs even after a failure; ends on `N passed, N failed`. The sign-off step passes only on `SIGNOFF PASS`. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. |
 | `make views` | Hand-off views in build/views from the final layout, without rebuilding it (run `make gds` first): GDS, netlist, LEF abstract (an L, on the overlap layer), a late and an early Liberty view and a SPEF for SS, TT and FF, and an SDC for each mode. Every port of the Liberty views is compared with the routed netlist, and the comparison must reject a view with one table lowered by 10 ps; the LEF is checked against the GDS, and the check must reject a LEF with one pin moved; the LEF's size, obstructions and pins must equal release 1.0's (`runs/excerpts/lef_release_1.0.txt`), and the comparison must reject a listing with one pin moved. About 23 minutes. |
 | `make risk-paths` | Worst setup slack of the plan's three timing risks on the final layout, at each corner (a report) |
 | `make hold-survey` | Hold buffers and scan hops of any stage's database (`SURVEY_STAGE`, `SURVEY_SPEF`; `SURVEY_STRIP=1` times the hops with the hold buffers taken out), and `scripts/hold_survey.py` to summarize them by clock branch and leaf (a report) |
 | `make scan-order-check`, `make scan-order-fault` | The tree stage's scan reorder in a session of its own on a database with a built tree (`SCAN_CHECK_DB`), writing nothing: it must pass its own checks, and its variant that leaves functional loads on the scan_out paths must be stopped by the check that what every functional load sees is unchanged |
+| `scripts/release_table.py` | Before-and-after table (reStructuredText) of two sign-off runs, from each run's `report.json` and final hold survey; exits 2 on a missing file, figure or summary line |
 | `make port-skew` | Clock arrival of the port registers against the mean arrival, on any stage's database (`PORT_SKEW_STAGE`, `PORT_SKEW_SPEF`; a report) |
 | `make final-image` | The layout picture runs/final.png from the final database |
 | `make grid-trial` | The power grid rebuilt on the final database in each variant of flow/scripts/grid_trial.tcl, with the flow's drop analysis on each |
