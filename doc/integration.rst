@@ -7,7 +7,8 @@ document (Issue unit interface). The block is handed over as a routed macro
 with the views below, all built by ``make views`` from the final routed
 database into build/views. None of them is kept in the repository. The views
 of release 1.0.1 are built from run T's layout, the clean rebuild of commit
-92fde68, which is also release 1.0's (release notes).
+92fde68, which is also release 1.0's (release notes). Release 1.0.2 has the
+same layout and views.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +198,17 @@ Resets
 together with the issue unit. The header and metadata interfaces take two
 beats per transfer and carry no first-beat marker, so a neighbour that keeps
 half a transfer across a core reset shifts every later window by one beat.
-Hold each reset low for at least 40 ns with both clocks running.
+Hold each reset low for at least 40 ns and four ``cfg_clk`` cycles, with both
+clocks running.
 
 The register port's host must follow the four-phase handshake and hold
 address, data and direction stable while ``cfg_req`` is high. After a core
 reset an access that was in flight is made once or twice with the same data,
 so writes through the port must be idempotent (every write to the stores and
-to CONTROL is). The entry table, instruction store and mask table power up
+to CONTROL is). A transfer acknowledged during a core reset may have been made
+only before it (interface, section Accesses in flight), so once a core reset
+has ended the host writes CONTROL again, or reads it back, even if a CONTROL
+write was acknowledged during the reset. The entry table, instruction store and mask table power up
 with undefined contents: load them before setting the run bit.
 
 Scan

@@ -141,8 +141,8 @@ Ports
      - Scan chain outputs (tied low in the RTL, driven after scan insertion)
 
 Every output is driven by a register. Every input is registered before it is
-used, except ``hdr_out_ready`` and ``meta_out_ready``, which load their output
-registers in the same cycle.
+used, except ``hdr_in_valid``, ``hdr_out_ready`` and ``meta_out_ready``, which
+act on their interface's registers in the same cycle.
 
 Byte lanes and numeric fields
 -----------------------------
@@ -200,8 +200,8 @@ b (b > a):
   entry's type tag, zero extended, and registers 1 to 15 are cleared;
 * the context is ready at the end of cycle max(a+2, b+1).
 
-A context is empty again only after both of its header beats and both of its
-metadata beats have been copied into the output registers (see Output paths).
+A context is empty again from the cycle after the one in which the last of its
+two header beats and two metadata beats is copied (see Output paths).
 
 Program execution
 -----------------
@@ -348,7 +348,7 @@ turn. If that context is not ready when the target is due, issue idles until it
 is, and the first bundle is fetched in the first cycle in which it is ready.
 
 A branch or END that issues as one of the three delay slots of another is
-ignored, and status bit 1 is set.
+ignored, and status bit 1 is set at the end of its issue cycle.
 
 Packet types with no valid entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -366,8 +366,9 @@ Context hand-over
 
 A context is handed to the output at the end of the write-back cycle of END's
 last delay slot (cycle s+2 for a last delay slot that issued in cycle s), so
-its header and metadata are read from cycle s+3 on. Contexts are handed to the
-output in the order in which they were loaded.
+its header and metadata are read from cycle s+3 on. Beats leave in the order in
+which their contexts were loaded. A window with no valid entry can be handed
+over before the context loaded ahead of it.
 
 Output paths
 ------------
@@ -401,9 +402,12 @@ Handshake
 The register port is a four-phase handshake on ``cfg_clk``. The host raises
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, waits
 for ``cfg_ack``, reads ``cfg_rdata`` for a read, lowers ``cfg_req``, and waits
-for ``cfg_ack`` to fall before the next request. ``cfg_ack`` falls in the
-``cfg_clk`` cycle after ``cfg_req`` is seen low and the core side has closed
-its half of the transfer.
+for ``cfg_ack`` to fall before the next request. The ``cfg_clk`` side lowers
+its request to the core at the edge at which ``cfg_ack`` rises, and the core
+side then closes its half of the transfer. ``cfg_ack`` falls at the edge after
+the one that registers ``cfg_req`` low, and no earlier than the third
+``cfg_clk`` edge after it rose. In silicon the synchronizers may delay the
+fall by one cycle.
 
 Address map
 ^^^^^^^^^^^
@@ -449,7 +453,8 @@ Address map
      - cycles in which the interlock stalled a bundle
 
 Every other address reads zero and ignores writes. ``cfg_rdata`` reads zero
-after a write. STALL_CYCLES counts every cycle in which the interlock condition
+after a write that reaches the core, and is unchanged after a write to an even
+store word. STALL_CYCLES counts every cycle in which the interlock condition
 holds for the bundle in the issue register, also when a mask-table port access
 holds it in the same cycle. The idle bit and the counters are read as they
 stand in the access cycle. When a status bit is set and written with 1 in the
@@ -477,11 +482,12 @@ core, holding address, data and direction. The core's two-stage synchronizer
 takes the request at the first ``core_clk`` edge after E and the next one; call
 the cycle that starts at the second of those edges cycle C. The access is made
 in cycle C+1 (cycle A), except an entry-table access in a cycle in which a lookup is due,
-which is made in cycle C+2. A simulation with ideal clocks sees exactly this;
-in silicon the synchronizer may add one cycle. The core raises its
-acknowledge at the end of cycle A+1, with the read data beside it, and the
-``cfg_clk`` side passes it to ``cfg_ack`` through its own two-register
-synchronizer. A write to an even store word is acknowledged at edge E from the
+which is made in cycle C+2. The core raises its acknowledge at the end of
+cycle A+1, with the read data beside it, and the ``cfg_clk`` side passes it to
+``cfg_ack`` through its own two-register synchronizer, so ``cfg_ack`` rises at
+the third ``cfg_clk`` edge after the core's acknowledge. A simulation with
+ideal clocks sees exactly this, and in silicon each synchronizer may add one
+cycle. A write to an even store word is acknowledged at edge E from the
 staging register, with ``cfg_rdata`` unchanged.
 
 Accesses in flight
@@ -519,16 +525,23 @@ outcome is as follows.
    * - ``cfg_rst_n`` during a transfer
      - The ``cfg_clk`` side drops its request, ``cfg_ack`` stays low, and the
        staging register is cleared. The access is made once if the core has
-       already seen the request, and not at all otherwise. The host starts
-       the transfer again after the reset.
+       already seen the request, and not at all otherwise. When that access is
+       to an odd store word, the half that it writes is undefined until the
+       host writes both of its words again. The host may lower ``cfg_req`` at
+       any time while ``cfg_rst_n`` is low, and after the reset starts again
+       from the even word of a half whose odd word was not acknowledged.
    * - ``core_rst_n`` during a transfer
      - The ``cfg_clk`` side holds its request low while the core is in reset
        and raises it again afterwards. The access is made once or twice,
-       always with the same address and data, and ``cfg_ack`` rises only after
-       an access made after the reset.
+       always with the same address and data. ``cfg_ack`` rises only after an
+       access made after the reset, except that an acknowledge already on its
+       way can rise up to three ``cfg_clk`` and three ``core_clk`` cycles
+       (35 ns at 100 MHz) after ``core_rst_n`` falls, for an access made only
+       before the reset.
    * - request while the core is in reset
-     - Held until the reset ends, then made. A write to an even store word is
-       acknowledged from the staging register at once.
+     - Held until the reset ends, then made, with ``cfg_ack`` within twelve
+       ``cfg_clk`` cycles after ``core_rst_n`` rises. A write to an even store
+       word is acknowledged from the staging register at once.
 
 Resets
 ------
@@ -545,22 +558,25 @@ and the logic runs again from the third cycle after the pin rises.
      - Minimum low time
      - What it clears
    * - ``core_rst_n``
-     - 40 ns with both clocks running
-     - All contexts empty, pipeline and redirect empty, run bit 0, status
+     - 40 ns and at least four ``cfg_clk`` cycles, with both clocks running
+     - All contexts empty, pipeline and redirect empty (so the first branch or
+       END after the reset is not ignored), run bit 0, status
        bits 1 and 2, counters, both output paths empty, ``hdr_in_ready`` 0,
        the core half of the register-port handshake
    * - ``cfg_rst_n``
-     - 40 ns with both clocks running
-     - The ``cfg_clk`` half of the handshake, ``cfg_ack``, ``cfg_rdata`` and
-       the staging register
+     - 40 ns and at least four ``cfg_clk`` cycles, with both clocks running
+     - The ``cfg_clk`` half of the handshake, including the register that
+       samples ``cfg_req``, ``cfg_ack``, ``cfg_rdata`` and the staging
+       register
 
-40 ns covers the two synchronizer stages and the first applied cycle on both
-clocks: the core reset must reach the ``cfg_clk`` side (three ``cfg_clk``
-cycles, 30 ns) so that the request is dropped, and the register-port reset
-takes three ``cfg_clk`` cycles. The instruction store, mask table and entry
-table keep their contents through both resets, and their power-up content is
-undefined, so the host loads the entry table, the programs and the mask table
-before it sets the run bit. Header and metadata contents are not cleared.
+The minimum covers the two synchronizer stages and the first applied cycle on
+both clocks. The core reset must reach the ``cfg_clk`` side (three
+``core_clk`` and three ``cfg_clk`` cycles) so that the request is dropped,
+and the register-port reset takes three ``cfg_clk`` cycles. The instruction
+store, mask table and entry table keep their contents through both resets,
+and their power-up content is undefined, so the host loads the entry table,
+the programs and the mask table before it sets the run bit. Header and
+metadata contents are not cleared.
 
 A reset of one domain alone leaves the other running. After ``core_rst_n``
 alone the register port completes its transfer as in the table above. After

@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 is release 1.0.1's routed block and views with a corrected
+interface document and integration notes. The RTL, the constraints, the
+testbench and every file that the flow, ``make views`` or the sign-off reads
+are unchanged, so the layout, the views and the sign-off verdict of release
+1.0.1 stand. Build the block from this tag or from ``v1.0.1``, which give the
+same layout.
+
+.. list-table::
+   :header-rows: 0
+
+   * - Release commit
+     - the commit tagged ``v1.0.2``, on top of 0a6829e, whose flow inputs
+       are those of release 1.0.1 (bede79e)
+   * - Files changed since 0a6829e
+     - ``doc/interface.rst``, ``doc/integration.rst``, the reason of one
+       surviving mutant in ``doc/specification.rst``, ``README.md``,
+       ``runs/proofs.rst``, the rule of one test in ``runs/mutants.rst``, a
+       comment in ``formal/capture.sv``, the release notes, the run index and
+       the record Release 1.0.2
+   * - Sign-off
+     - not run again. Release 1.0.1's verdict stands (``SIGNOFF PASS`` at
+       f234895 and with the release bars at bede79e)
+   * - Checks at the release commit
+     - ``make test``, as in CI (record Release 1.0.2)
+
+The design behaves as before. The interface document now states these rules,
+which a host or a testbench written from it has to follow:
+
+- A core reset that falls just after the core's acknowledge can let
+  ``cfg_ack`` rise, up to three ``cfg_clk`` and three ``core_clk`` cycles
+  after ``core_rst_n`` falls, for an access made only before the reset. After
+  a core reset the host writes CONTROL again or reads it back (integration
+  notes, Resets).
+- ``cfg_rdata`` is unchanged after a write to an even store word, and zero
+  after a write that reaches the core.
+- A window with no valid entry can be handed to the output before the
+  context loaded ahead of it. Beats still leave in load order.
+- ``hdr_in_valid`` acts in the cycle it arrives, like the two readies.
+- ``cfg_ack`` rises at the third ``cfg_clk`` edge after the core's
+  acknowledge, and falls no earlier than the third edge after it rose.
+- A request held through a core reset is acknowledged within twelve
+  ``cfg_clk`` cycles after ``core_rst_n`` rises.
+- Each reset is held low for 40 ns and at least four ``cfg_clk`` cycles.
+- The core reset clears the count behind ignored branches, status bit 1 is
+  set at the end of the ignored branch's issue cycle, and a context is empty
+  from the cycle after its last beat is copied.
+- The register-port reset clears the register that samples ``cfg_req``. The
+  host may lower ``cfg_req`` during that reset, and the half that an odd
+  store word access caught by it writes is undefined until the host writes
+  both words again.
+
 Release 1.0.1
 -------------
 

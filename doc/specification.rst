@@ -464,7 +464,8 @@ survivors).
        core reset and a ``cfg_clk`` at least two times slower than
        ``core_clk`` (proved). Only a register-port reset during an odd store
        write that the core has already seen tells it apart, and the
-       interface does not say which even word that access writes
+       interface leaves the half that such an access writes undefined until
+       the host writes both of its words again
    * - Reset of ``write_valid`` lost (seed 5, 91)
      - Shows only with a core reset of one cycle, shorter than the minimum
    * - ``cfg_rdata`` loaded in every cycle of a transfer (seed 7, 90)

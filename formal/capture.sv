@@ -82,7 +82,8 @@ module capture (
 
   // Start in reset. After that the core reset is free, but the register-port reset stays low:
   // during an odd store write that the core has already seen, it clears the staging register,
-  // and the interface does not say whether the access then writes the old even word or zero.
+  // and the interface leaves the half that the access writes undefined until the host writes
+  // both of its words again.
   logic [1:0] cfg_age = 2'd0;
   logic [1:0] core_age = 2'd0;
   always @(posedge cfg_clk)

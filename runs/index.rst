@@ -212,3 +212,6 @@ Release 1.0.1 is the same layout. Run U rebuilt it and passed the sign-off
 with the release's testbench, and ``make views`` built the late and early
 views from run T's database (records Release 1.0.1, Hand-off views and
 Mutants of nine draws).
+
+Release 1.0.2 is the same layout again. It changes only documents, so no run
+was made for it (record Release 1.0.2).

@@ -72,7 +72,9 @@ New tests
    * - ``test=reset``
      - CONTROL read with the core reset pin falling in each of 16 core cycles
        around its acknowledge
-     - The acknowledge rises only after an access made after the reset
+     - The read returns the value from before the reset only when its
+       acknowledge reaches the ``cfg_clk`` side's synchronizer before the
+       reset is applied, and is made again after the reset otherwise
        (section Accesses in flight)
    * - ``test=reset``
      - A program that runs through the second delay slot of the END before a

@@ -73,9 +73,9 @@ and starts another. With the register-port reset free it finds one in which
 the reset clears the staging register between the last core edge before the
 capture and the capture itself. The design then writes zero as the even
 word of an odd store write that the core has already seen, and the mutant
-writes the old staged word. The interface says only that such an access is
-made once, and the host writes the pair again after the reset, so no test
-from the interface can tell the two apart.
+writes the old staged word. The interface leaves the half that such an
+access writes undefined until the host writes both of its words again, so no
+test from the interface can tell the two apart.
 
 The 1.0.1 verification table put this survivor down to the minimum length
 of a core reset and a clock ratio of four. The proof shows that the core

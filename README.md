@@ -22,7 +22,8 @@ S's (runs/closure.rst). Release 1.0 is this layout
 testbench and new timing views: run U rebuilt it from a clean clone (the
 final DEF and netlist are run T's files) and passed the sign-off with the new
 testbench at commit f234895, with every figure equal to run T's
-(runs/release_1.0.1.rst).
+(runs/release_1.0.1.rst). Release 1.0.2 changes only documents, so every
+figure here is its figure too.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -57,18 +58,21 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **signed off**. Release 1.0.1 (doc/release_notes.rst) is run
-T's layout with the views that `make views` built from it at commit f234895,
-whose comparison passed at every port and corner and rejected a view with
-one table lowered by 10 ps. Run U rebuilt that layout from a clean clone with
-an empty build/ (the final DEF, netlist and SDC are the same files as run
-T's) and, at commit f234895, `make signoff` gave `SIGNOFF PASS` (29 checks
-passed, lock and record compared) with every own check passing: scan shift
-and its cut-chain fault, four-state reset, floorplan, SLVT share and macros
-(7 passed, 0 failed). signoff/pending is empty. Between release 1.0 and
-f234895 only the testbench, the view scripts and the records changed. At the
-release commit bede79e (tag `v1.0.1`), `signoff run signoff/issue_unit.toml
---release` on run T's own database gave `SIGNOFF PASS` with the release bars.
+The design is **signed off**. Release 1.0.2 (tag `v1.0.2`,
+doc/release_notes.rst) is release 1.0.1's layout, views and sign-off with a
+corrected interface document and integration notes. Nothing that the flow or
+the sign-off reads changed. Release 1.0.1 is run T's layout with the views
+that `make views` built from it at commit f234895, whose comparison passed at
+every port and corner and rejected a view with one table lowered by 10 ps. Run
+U rebuilt that layout from a clean clone with an empty build/ (the final DEF,
+netlist and SDC are the same files as run T's) and, at commit f234895, `make
+signoff` gave `SIGNOFF PASS` (29 checks passed, lock and record compared) with
+every own check passing: scan shift and its cut-chain fault, four-state reset,
+floorplan, SLVT share and macros (7 passed, 0 failed). signoff/pending is
+empty. Between release 1.0 and f234895 only the testbench, the view scripts
+and the records changed. At the release commit bede79e (tag `v1.0.1`),
+`signoff run signoff/issue_unit.toml --release` on run T's own database gave
+`SIGNOFF PASS` with the release bars.
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
@@ -101,7 +105,8 @@ Left open or waived, with their reasons:
   would change), as do seven of seeds 1 to 8: one for the same reason, four
   whose invariants `make proofs` proves (the register-port one with the
   register-port reset held low after the start, since the interface leaves
-  open what an access caught by that reset writes), one that rests on the
+  the half that an odd store write caught by that reset writes undefined
+  until the host writes both of its words again), one that rests on the
   interface's minimum core-reset length without a proof, and one that changes
   `cfg_rdata` only while `cfg_ack` is low, which the interface leaves open
   (runs/mutants.rst, runs/proofs.rst). The proofs are on the RTL with
