@@ -273,9 +273,12 @@ with the release's testbench, and ``make views`` built the late and early
 views from run T's database (records Release 1.0.1, Hand-off views and
 Mutants of nine draws).
 
+Release 1.0.2 is the same layout again. It changes only documents, so no run
+was made for it (record Release 1.0.2).
+
 Runs V to X3 belong to release 1.1, which is not made: run W's layout failed
 the sign-off on function; run X, with the fix, passed the sign-off once the
 ECO had its last step (X2), with 644 hold buffers on scan hops against 8,957,
 but with +3.0 ps of setup at SS against release 1.0's +4.7 ps, and a larger
-margin in that step (X3) did worse (record Recovery). Release 1.0.1 stays the
-release.
+margin in that step (X3) did worse (record Recovery). Release 1.0.1's layout
+stays the released one.

@@ -22,10 +22,11 @@ S's (runs/closure.rst). Release 1.0 is this layout
 testbench and new timing views: run U rebuilt it from a clean clone (the
 final DEF and netlist are run T's files) and passed the sign-off with the new
 testbench at commit f234895, with every figure equal to run T's
-(runs/release_1.0.1.rst). The flow at the head of main has changed since
-(release 1.1 in work, below); a block built from it passed the sign-off (run
-X2) but misses one of release 1.1's targets and is not released, and no
-figure in this table comes from it.
+(runs/release_1.0.1.rst). Release 1.0.2 changes only documents, so every
+figure here is its figure too. The flow at the head of main has changed since
+(release 1.1, below). A block built from it passed the sign-off (run X2) but
+misses one of release 1.1's targets and is not released, and no figure in
+this table comes from it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -60,21 +61,25 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **signed off** at release 1.0.1 (tag `v1.0.1`). Release 1.0.1 (doc/release_notes.rst) is run
-T's layout with the views that `make views` built from it at commit f234895,
-whose comparison passed at every port and corner and rejected a view with
-one table lowered by 10 ps. Run U rebuilt that layout from a clean clone with
-an empty build/ (the final DEF, netlist and SDC are the same files as run
-T's) and, at commit f234895, `make signoff` gave `SIGNOFF PASS` (29 checks
-passed, lock and record compared) with every own check passing: scan shift
-and its cut-chain fault, four-state reset, floorplan, SLVT share and macros
-(7 passed, 0 failed). signoff/pending is empty. Between release 1.0 and
-f234895 only the testbench, the view scripts and the records changed. At the
-release commit bede79e (tag `v1.0.1`), `signoff run signoff/issue_unit.toml
---release` on run T's own database gave `SIGNOFF PASS` with the release bars.
+The design is **signed off** at release 1.0.2 (tag `v1.0.2`, commit
+7b9249b, doc/release_notes.rst). Release 1.0.2 is release 1.0.1's layout,
+views and sign-off with a corrected interface document and integration notes,
+on commit 0a6829e, whose flow inputs are release 1.0.1's. Nothing that the
+flow or the sign-off reads changed. Release 1.0.1 is run T's layout with the
+views that `make views` built from it at commit f234895, whose comparison
+passed at every port and corner and rejected a view with one table lowered by
+10 ps. Run U rebuilt that layout from a clean clone with an empty build/ (the
+final DEF, netlist and SDC are the same files as run T's) and, at commit
+f234895, `make signoff` gave `SIGNOFF PASS` (29 checks passed, lock and record
+compared) with every own check passing: scan shift and its cut-chain fault,
+four-state reset, floorplan, SLVT share and macros (7 passed, 0 failed).
+signoff/pending is empty. Between release 1.0 and f234895 only the testbench,
+the view scripts and the records changed. At the release commit bede79e (tag
+`v1.0.1`), `signoff run signoff/issue_unit.toml --release` on run T's own
+database gave `SIGNOFF PASS` with the release bars.
 
-Release 1.1, in work, is not made: it takes out the hold buffers on the scan
-paths with the RTL frozen and only the flow changed (record Recovery,
+Release 1.1 is not made. It takes out the hold buffers on the scan paths
+with the RTL frozen and only the flow changed (record Recovery,
 runs/recovery.rst). The diagnosis on release 1.0's databases found 8,957 of
 its 13,375 hold buffers on scan hops: the chains, stitched in a snake before
 the tree existed, change clock leaf on 74% of their hops, and the ECO
@@ -106,9 +111,9 @@ build folder at later commits that changed only the ECO's last stages:
   SS in the sign-off: the routed wires of the cells it resized gave back what
   the larger margin bought.
 
-So one target of release 1.1 is missed, and release 1.0.1 stays the
-release; no layout of main's flow has been through `make views` or `signoff
-run --release`. The ECO step's margin is back at 10 ps (run X2's flow).
+So one target of release 1.1 is missed, and release 1.0.1's layout stays
+the released one (releases 1.0.1 and 1.0.2). No layout of main's flow has
+been through `make views` or `signoff run --release`. The ECO step's margin is back at 10 ps (run X2's flow).
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
@@ -141,7 +146,8 @@ Left open or waived, with their reasons:
   would change), as do seven of seeds 1 to 8: one for the same reason, four
   whose invariants `make proofs` proves (the register-port one with the
   register-port reset held low after the start, since the interface leaves
-  open what an access caught by that reset writes), one that rests on the
+  the half that an odd store write caught by that reset writes undefined
+  until the host writes both of its words again), one that rests on the
   interface's minimum core-reset length without a proof, and one that changes
   `cfg_rdata` only while `cfg_ack` is low, which the interface leaves open
   (runs/mutants.rst, runs/proofs.rst). The proofs are on the RTL with
