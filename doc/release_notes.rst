@@ -27,7 +27,8 @@ same layout.
      - not run again. Release 1.0.1's verdict stands (``SIGNOFF PASS`` at
        f234895 and with the release bars at bede79e)
    * - Checks at the release commit
-     - ``make test``, as in CI (record Release 1.0.2)
+     - ``make test``, as in CI, in a clean clone: 7 passed, 0 failed (record
+       Release 1.0.2)
 
 The design behaves as before. The interface document now states these rules,
 which a host or a testbench written from it has to follow:

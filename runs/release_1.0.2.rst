@@ -45,6 +45,18 @@ flag synchronizer. A CONTROL write acknowledged in that window was made only
 before the reset, so the integration notes now ask the host to write CONTROL
 again, or read it back, once a core reset has ended.
 
+Checks at the release commit
+----------------------------
+
+``make test``, the command that CI runs, was run in a clean clone of the
+release commit 7b9249b (tag ``v1.0.2``) next to the working checkout, so that
+the lock is compared, with an empty build/, and again in a clean clone of
+main's merge commit 99b0a95. Both gave ``7 passed, 0 failed``: the sign-off's
+lock, design, bench, coverage and mutants checks (5 passed), the four-state
+reset simulation and its fault, the survivor proofs and their faults, the
+flow through global placement with the early sign-off run, and the layout
+checks against their faults.
+
 What was not run
 ----------------
 
