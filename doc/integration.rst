@@ -7,8 +7,8 @@ document (Issue unit interface). The block is handed over as a routed macro
 with the views below, all built by ``make views`` from the final routed
 database into build/views. None of them is kept in the repository. The views
 of release 1.0.1 are built from run T's layout, the clean rebuild of commit
-92fde68, which is also release 1.0's (release notes). Release 1.0.2 has the
-same layout and views.
+92fde68, which is also release 1.0's (release notes). Releases 1.0.2 and
+1.0.3 have the same layout and views.
 
 .. list-table::
    :header-rows: 1

@@ -405,9 +405,9 @@ for ``cfg_ack``, reads ``cfg_rdata`` for a read, lowers ``cfg_req``, and waits
 for ``cfg_ack`` to fall before the next request. The ``cfg_clk`` side lowers
 its request to the core at the edge at which ``cfg_ack`` rises, and the core
 side then closes its half of the transfer. ``cfg_ack`` falls at the edge after
-the one that registers ``cfg_req`` low, and no earlier than the third
-``cfg_clk`` edge after it rose. In silicon the synchronizers may delay the
-fall by one cycle.
+the one that registers ``cfg_req`` low, and, for a transfer that reaches the
+core, no earlier than the third ``cfg_clk`` edge after it rose. In silicon the
+synchronizers may delay the fall by one cycle.
 
 Address map
 ^^^^^^^^^^^

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.0.3
+-------------
+
+Release 1.0.3 is release 1.0.2 with one sentence of the interface document
+corrected. The design, and every file that the flow, ``make views`` or the
+sign-off reads, are unchanged, so the layout, the views and the sign-off
+verdict of release 1.0.1 stand. Build the block from this tag, ``v1.0.2`` or
+``v1.0.1``, which give the same layout.
+
+.. list-table::
+   :header-rows: 0
+
+   * - Release commit
+     - the commit tagged ``v1.0.3``, on top of release 1.0.2 (7b9249b)
+   * - Files changed since release 1.0.2
+     - ``doc/interface.rst`` (Handshake), ``doc/integration.rst``,
+       ``README.md``, the release notes, the run index, the records Release
+       1.0.3 and Release 1.0.2 (the result of ``make test`` at 1.0.2)
+   * - Sign-off
+     - not run again. Release 1.0.1's verdict stands (``SIGNOFF PASS`` at
+       f234895 and with the release bars at bede79e)
+   * - Checks at the release commit
+     - ``make test``, as in CI (record Release 1.0.3)
+
+The design behaves as before. The interface document (Handshake) limits the
+third-edge bound on the fall of ``cfg_ack`` to transfers that reach the core,
+because after a write to an even store word ``cfg_ack`` can fall at the
+second ``cfg_clk`` edge after it rose. A host or testbench that waits for the
+fall, as the handshake asks, is not affected.
+
 Release 1.0.2
 -------------
 
@@ -44,7 +74,8 @@ which a host or a testbench written from it has to follow:
   context loaded ahead of it. Beats still leave in load order.
 - ``hdr_in_valid`` acts in the cycle it arrives, like the two readies.
 - ``cfg_ack`` rises at the third ``cfg_clk`` edge after the core's
-  acknowledge, and falls no earlier than the third edge after it rose.
+  acknowledge, and, for a transfer that reaches the core, falls no earlier
+  than the third edge after it rose (interface, Handshake).
 - A request held through a core reset is acknowledged within twelve
   ``cfg_clk`` cycles after ``core_rst_n`` rises.
 - Each reset is held low for 40 ns and at least four ``cfg_clk`` cycles.

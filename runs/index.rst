@@ -213,5 +213,6 @@ with the release's testbench, and ``make views`` built the late and early
 views from run T's database (records Release 1.0.1, Hand-off views and
 Mutants of nine draws).
 
-Release 1.0.2 is the same layout again. It changes only documents, so no run
-was made for it (record Release 1.0.2).
+Releases 1.0.2 and 1.0.3 are the same layout again. They change only
+documents, so no run was made for them (records Release 1.0.2 and Release
+1.0.3).

@@ -22,8 +22,8 @@ S's (runs/closure.rst). Release 1.0 is this layout
 testbench and new timing views: run U rebuilt it from a clean clone (the
 final DEF and netlist are run T's files) and passed the sign-off with the new
 testbench at commit f234895, with every figure equal to run T's
-(runs/release_1.0.1.rst). Release 1.0.2 changes only documents, so every
-figure here is its figure too.
+(runs/release_1.0.1.rst). Releases 1.0.2 and 1.0.3 change only documents, so
+every figure here is theirs too.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,11 +58,12 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **signed off**. Release 1.0.2 (tag `v1.0.2`,
-doc/release_notes.rst) is release 1.0.1's layout, views and sign-off with a
-corrected interface document and integration notes. Nothing that the flow or
-the sign-off reads changed. Release 1.0.1 is run T's layout with the views
-that `make views` built from it at commit f234895, whose comparison passed at
+The design is **signed off**. Release 1.0.3 (tag `v1.0.3`,
+doc/release_notes.rst) is release 1.0.1's layout, views and sign-off with the
+interface document and integration notes corrected in releases 1.0.2
+(7b9249b, tag `v1.0.2`) and 1.0.3. Nothing that the flow or the sign-off
+reads changed. Release 1.0.1 is run T's layout with the views that `make
+views` built from it at commit f234895, whose comparison passed at
 every port and corner and rejected a view with one table lowered by 10 ps. Run
 U rebuilt that layout from a clean clone with an empty build/ (the final DEF,
 netlist and SDC are the same files as run T's) and, at commit f234895, `make
