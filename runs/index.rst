@@ -273,8 +273,9 @@ with the release's testbench, and ``make views`` built the late and early
 views from run T's database (records Release 1.0.1, Hand-off views and
 Mutants of nine draws).
 
-Release 1.0.2 is the same layout again. It changes only documents, so no run
-was made for it (record Release 1.0.2).
+Releases 1.0.2 and 1.0.3 are the same layout again. They change only
+documents, so no run was made for them (records Release 1.0.2 and Release
+1.0.3).
 
 Runs V to X3 belong to release 1.1, which is not made: run W's layout failed
 the sign-off on function; run X, with the fix, passed the sign-off once the

@@ -22,8 +22,8 @@ S's (runs/closure.rst). Release 1.0 is this layout
 testbench and new timing views: run U rebuilt it from a clean clone (the
 final DEF and netlist are run T's files) and passed the sign-off with the new
 testbench at commit f234895, with every figure equal to run T's
-(runs/release_1.0.1.rst). Release 1.0.2 changes only documents, so every
-figure here is its figure too. The flow at the head of main has changed since
+(runs/release_1.0.1.rst). Releases 1.0.2 and 1.0.3 change only documents, so
+every figure here is theirs too. The flow at the head of main has changed since
 (release 1.1, below). A block built from it passed the sign-off (run X2) but
 misses one of release 1.1's targets and is not released, and no figure in
 this table comes from it.
@@ -61,11 +61,12 @@ by half, and the sign-off command's size check holds the placed cells to it.
 
 ## Status
 
-The design is **signed off** at release 1.0.2 (tag `v1.0.2`, commit
-7b9249b, doc/release_notes.rst). Release 1.0.2 is release 1.0.1's layout,
-views and sign-off with a corrected interface document and integration notes,
-on commit 0a6829e, whose flow inputs are release 1.0.1's. Nothing that the
-flow or the sign-off reads changed. Release 1.0.1 is run T's layout with the
+The design is **signed off** at release 1.0.3 (tag `v1.0.3`, commit
+91cec07, doc/release_notes.rst). Release 1.0.3 is release 1.0.1's layout,
+views and sign-off with the interface document and integration notes
+corrected in releases 1.0.2 (tag `v1.0.2`, commit 7b9249b) and 1.0.3, on
+commit 0a6829e, whose flow inputs are release 1.0.1's. Nothing that the flow
+or the sign-off reads changed. Release 1.0.1 is run T's layout with the
 views that `make views` built from it at commit f234895, whose comparison
 passed at every port and corner and rejected a view with one table lowered by
 10 ps. Run U rebuilt that layout from a clean clone with an empty build/ (the
@@ -112,8 +113,9 @@ build folder at later commits that changed only the ECO's last stages:
   the larger margin bought.
 
 So one target of release 1.1 is missed, and release 1.0.1's layout stays
-the released one (releases 1.0.1 and 1.0.2). No layout of main's flow has
-been through `make views` or `signoff run --release`. The ECO step's margin is back at 10 ps (run X2's flow).
+the released one (releases 1.0.1, 1.0.2 and 1.0.3). No layout of main's flow
+has been through `make views` or `signoff run --release`. The ECO step's
+margin is back at 10 ps (run X2's flow).
 
 Closed in the closure runs (runs Q to T, runs/closure.rst): a 2.16 um gap
 between macros took out the 6 router markers between stacked SRAMs; M5 and
