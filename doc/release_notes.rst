@@ -24,7 +24,8 @@ verdict of release 1.0.1 stand. Build the block from this tag, ``v1.0.2`` or
      - not run again. Release 1.0.1's verdict stands (``SIGNOFF PASS`` at
        f234895 and with the release bars at bede79e)
    * - Checks at the release commit
-     - ``make test``, as in CI (record Release 1.0.3)
+     - ``make test``, as in CI, in a clean clone: 7 passed, 0 failed (record
+       Release 1.0.3)
 
 The design behaves as before. The interface document (Handshake) limits the
 third-edge bound on the fall of ``cfg_ack`` to transfers that reach the core,

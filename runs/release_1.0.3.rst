@@ -55,9 +55,26 @@ the register port).
 Checks at the release commit
 ----------------------------
 
-``make test``, the command that CI runs, is run in a clean clone of the
-release commit with an empty build/ after the tag. Its result is added here
-and to the release notes by a records-only commit.
+``make test``, the command that CI runs, was run in a clean clone of the
+release commit 91cec07 (tag ``v1.0.3``) next to the working checkout, so that
+the lock is compared, with an empty build/ and an empty HOME, and at the same
+time in a clean clone of main's merge commit 21e5b29. Both gave ``7 passed,
+0 failed``: the sign-off's lock, design, bench, coverage and mutants checks
+(5 passed, mutants 96.7% of all and 100% in control), the four-state reset
+simulation and its fault, the survivor proofs and their faults, the flow
+through global placement with the early sign-off run, and the layout checks
+against their faults. The two runs took about 33 minutes side by side.
+
+.. code-block:: text
+
+   PASS signoff-function (238 s)
+   PASS xcheck (1 s)
+   PASS xcheck-fault (1 s)
+   PASS proofs (137 s)
+   PASS proofs-fault (13 s)
+   PASS ci-place (1241 s)
+   PASS check-faults (342 s)
+   7 passed, 0 failed
 
 What was not run
 ----------------
